@@ -14,6 +14,11 @@ REPORTS := $(BUILD)/reports/asap7/spt_tile/base
 # DFFHQx4 has no scan twin, and SLVT is left to timing repair.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# From the tree on, hold repair may use the delay cells HB1xp67 to HB4xp67,
+# which the platform's *xp* pattern bars: r04 needed about 20,000 buffers for
+# hold, 82% of them on scan inputs.
+HOLD_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+	X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
@@ -23,15 +28,16 @@ VERILOG_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 SYNTH_INPUTS = $(VERILOG_FILES) constraints/spt_tile_func.sdc flow/config.mk
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/check_timing_setup.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/stations.tcl scripts/bus_plan.json flow/scan_stitch.tcl flow/check_timing_setup.tcl \
 	constraints/spt_tile_shift.sdc
 
 # Run a stage when the hash of its inputs differs from the one stored after its last good run
-# $(1) stage, $(2) inputs, $(3) ORFS targets and settings, $(4) result that must exist
+# $(1) stage, $(2) inputs, $(3) ORFS targets and settings, $(4) result that must exist,
+# $(5) cell list that the stage may not use, hashed with the inputs
 define run_stage
 	@mkdir -p $(STAMPS)
 	@set -o pipefail; \
-	hash=$$(cd $(ROOT) && (sha256sum $(2) && echo "$(TILE_OUTLINE)") | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$(cd $(ROOT) && (sha256sum $(2) && echo "$(TILE_OUTLINE)" && echo "$(5)") | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(4)"; \
 	else \
@@ -46,14 +52,14 @@ endef
 all: check-floorplan
 
 synth:
-	$(call run_stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth DONT_USE_CELLS='$(SYNTH_DONT_USE)',1_synth.odb)
+	$(call run_stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth DONT_USE_CELLS='$(SYNTH_DONT_USE)',1_synth.odb,$(SYNTH_DONT_USE))
 	@python3 flow/unit_cells.py $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/unit_cells.txt
 
 floorplan: synth
-	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan DONT_USE_CELLS='$(DONT_USE)',2_floorplan.odb)
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan DONT_USE_CELLS='$(DONT_USE)',2_floorplan.odb,$(DONT_USE))
 
 place: floorplan
-	$(call run_stage,place,$(PLACE_INPUTS),do-place DONT_USE_CELLS='$(DONT_USE)',3_place.odb)
+	$(call run_stage,place,$(PLACE_INPUTS),do-place DONT_USE_CELLS='$(DONT_USE)',3_place.odb,$(DONT_USE))
 
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
@@ -90,3 +96,38 @@ scan-sim: place
 
 bus-plan: place
 	openroad -python -exit scripts/check_bus_plan.py $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+
+.PHONY: vt-share
+
+vt-share:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; openroad -python -exit scripts/check_vt_share.py $(RESULTS)/6_final.odb | tee $(CHECKS)/vt_share.log
+
+# Checks on the routed database that sign-off reads
+CHECKS := $(ROOT)/build/checks
+ROUTED_CHECKS := routed-floorplan routed-bus-plan clock-tree scan-sim-final xcheck vt-share
+
+.PHONY: routed-checks $(ROUTED_CHECKS)
+
+routed-checks:
+	$(MAKE) --no-print-directory -k $(ROUTED_CHECKS)
+
+routed-floorplan:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; openroad -python -exit scripts/check_floorplan.py --routed $(RESULTS)/6_final.odb flow/config.mk \
+		| tee $(CHECKS)/floorplan.log
+
+routed-bus-plan:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; openroad -python -exit scripts/check_bus_plan.py $(RESULTS)/6_final.odb \
+		constraints/spt_tile_func.sdc $(RESULTS)/6_final.spef | tee $(CHECKS)/bus_plan.log
+
+clock-tree:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; python3 scripts/clock_report.py $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+		| tee $(CHECKS)/clock_tree.log
+
+scan-sim-final:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --build $(ROOT)/build/scan_shift_final \
+		--threads 4 | tee $(CHECKS)/scan_shift.log

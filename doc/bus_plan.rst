@@ -68,9 +68,10 @@ Regions
 -------
 
 A region is a box in um, given as x0 y0 x1 y1 from the die origin at the south
-west corner. The station regions are checked. The segment regions say where
-the wires of a segment are planned to run, and routing is held to them only
-through the layer pairs.
+west corner. The station regions are checked, and the flow moves station
+flops into them after global placement (``flow/stations.tcl``). The segment
+regions and the layer pairs say where the wires of a segment are planned to
+run. The router is not held to them, and they are not checked.
 
 ==========================  =====================================  =============================================
 Region                      Box (um)                               Derived from
@@ -245,9 +246,10 @@ delay           the worst path between the two stages fits the segment's budget
 ==============  ==================================================================
 
 The stage item follows only the data pins of flops, clock gate enables and
-SRAM inputs, so scan chains do not count as paths. Clocks stay ideal, because
-the SDC propagates them only after the clock tree is built, and skew is left
-to sign-off. The layer pairs are not checked on a placed database.
+SRAM inputs, so scan chains do not count as paths. On a placed database the
+clocks stay ideal and skew is left to sign-off. With a SPEF the database has
+its clock tree, so the SDC propagates the clocks. The layer pairs are not
+checked.
 
 Results on r02
 --------------

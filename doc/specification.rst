@@ -281,6 +281,17 @@ begins at 133.0 um, 50.5 um above the keep-out. The outline script grows the
 height, and runs below the target utilization, whenever the area alone would
 give less than 10 um of clearance.
 
+The RTL is frozen, and with it the outline. The frozen netlist gives the
+outline above at 52% utilization, 264.06 x 176.04 um, or 46,485 um2 of die
+area, which is now a fixed goal. The outline script still derives it from the
+synthesized area, and ``scripts/check_floorplan.py`` fails any database whose
+outline differs. After freeze, an RTL change needs a reason from a report, a
+review finding or a failing test.
+
+The linear macros sit on a 2.16 um step in y, within 1.08 um of the vertical
+centre, because their M4 pins meet the M4 tracks only when the macro origin is
+a multiple of 0.048 um (and of the 0.27 um row).
+
 The bank rows sit so that the keep-out clears them by at least 10 um and no
 channel mouth lies under it. The densest power (banks, update units,
 crossbars) lies around the keep-out, because throttling reads the monitor as

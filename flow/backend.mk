@@ -37,13 +37,20 @@ FINAL_INPUTS = $(STAMPS)/route flow/config.mk flow/backend.mk flow/final_fill.js
 .PHONY: cts route final signoff
 
 cts: place
-	$(call run_stage,cts,$(CTS_INPUTS),do-cts DONT_USE_CELLS='$(DONT_USE)' $(CTS_SETTINGS),4_cts.odb)
+	$(call run_stage,cts,$(CTS_INPUTS),do-cts DONT_USE_CELLS='$(HOLD_DONT_USE)' $(CTS_SETTINGS),4_cts.odb,$(HOLD_DONT_USE))
 
 route: cts
-	$(call run_stage,route,$(ROUTE_INPUTS),do-route DONT_USE_CELLS='$(DONT_USE)' $(ROUTE_SETTINGS),5_route.odb)
+	$(call run_stage,route,$(ROUTE_INPUTS),do-route DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_route.odb,$(HOLD_DONT_USE))
 
 final: route
-	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds DONT_USE_CELLS='$(DONT_USE)' $(FINAL_SETTINGS),6_final.gds)
+	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds DONT_USE_CELLS='$(HOLD_DONT_USE)' $(FINAL_SETTINGS),6_final.gds,$(HOLD_DONT_USE))
+
+# Whole sign-off run, then the project's own checks on the same database.
+# Every check runs even when an earlier one fails.
+SIGNOFF_ARGS ?=
 
 signoff: final
-	signoff run signoff/spt_tile.toml --out build/signoff/spt_tile
+	@status=0; \
+	signoff run signoff/spt_tile.toml $(SIGNOFF_ARGS) --out build/signoff/spt_tile || status=1; \
+	$(MAKE) --no-print-directory -k $(ROUTED_CHECKS) || status=1; \
+	exit $$status

@@ -56,13 +56,15 @@ export TILE_PIN_LAYERS = M4 M5
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/stations.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/check_timing_setup.tcl
 export TILE_SCAN_CHAINS = 48
 export TILE_SCAN_LENGTH = 500
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 10
+# Sign-off holds 8 ps of uncertainty, which the SDC sets too; the margin
+# covers the difference between estimated and extracted parasitics.
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # Reports: the placement check writes its own timing report

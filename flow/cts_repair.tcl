@@ -112,7 +112,26 @@ foreach entry $::tile_sram_clocks {
     }
   }
 
-  # Add the macro's buffer at the register, for detailed placement to legalize
+  # A bank's buffer goes to the mouth of its channel, below the clock pin, so
+  # that the buffer drives only the wire inside the channel. On r04, with the
+  # buffer at the register, the four bank clock pins farthest from their
+  # register read 62 to 71 ps of slew at TT, over the 60 ps limit.
+  set buffer_x $register_x
+  set buffer_y $register_y
+  if {[[$macro getMaster] getName] eq "fakeram7_256x32"} {
+    set macro_box [$macro getBBox]
+    set core_box [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_x $pin_x
+    if {[$macro_box yMin] + [$macro_box yMax] > [$core_box yMin] + [$core_box yMax]} {
+      set buffer_y [expr {[$macro_box yMin] - 2 * $dbu}]
+    } else {
+      set buffer_y [expr {[$macro_box yMax] + 1 * $dbu}]
+    }
+    set best_distance [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]
+  }
+
+  # Add the macro's buffer, for detailed placement to legalize
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
@@ -122,9 +141,9 @@ foreach entry $::tile_sram_clocks {
   if {$best_distance > 20 * [$block getDbUnitsPerMicron]} {
     assign_ndr -ndr sram_clock -net [$net getName]
   }
-  $buffer setLocation $register_x $register_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %-48s from %s, register %.1f um away" $macro_name [$feed getName] \
+  puts [format "SRAM clock: %-48s from %s, buffer %.1f um away" $macro_name [$feed getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   incr index
 }

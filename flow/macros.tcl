@@ -67,8 +67,13 @@ proc put_macro {inst x y orient} {
 }
 
 # Linear macros back to back beside the NoC band, vertically centred
+# Their M4 pins sit 0.060 um above a multiple of 0.288 um from the macro's
+# origin, and the M4 tracks 0.012 um above a multiple of 0.048 um, so the
+# origin goes on a multiple of 0.048 um, and of the 0.27 um row height too:
+# a step of 2.16 um. Off that grid the router finds no access to 534 pins.
+set linear_step 2.16
 set linear_x [expr {$core_x0 + $::env(TILE_NOC_BAND)}]
-set linear_y [expr {round(($core_y0 + $core_y1 - $linear_height) / 2.0 / 0.27) * 0.27}]
+set linear_y [expr {round(($core_y0 + $core_y1 - $linear_height) / 2.0 / $linear_step) * $linear_step}]
 put_macro [dict get $linear 0] $linear_x $linear_y R0
 put_macro [dict get $linear 1] [expr {$linear_x + $linear_width}] $linear_y MY
 set linear_east [expr {$linear_x + 2 * $linear_width}]

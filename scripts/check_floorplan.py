@@ -10,6 +10,9 @@ import odb
 LEGAL_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 EAST_PORTS = ("ring_", "scan_", "clk_ring", "rst_ring_n")
 
+# Outline fixed at RTL freeze (52% utilization of the frozen netlist)
+FROZEN_OUTLINE = (264.06, 176.04)
+
 
 class Checker:
     def __init__(self):
@@ -103,9 +106,60 @@ def scan_loads(net):
     return found, ports
 
 
+def wire_shapes(net):
+    """Wire and via shapes of a routed net."""
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()} if via else {"?"}
+            else:
+                layers = {shape.layer.getName()} if shape.layer else {"?"}
+            yield layers, [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+
+
+def check_routing(check, block, dbu, inner, top):
+    """Signal wires: none above the top routing layer, none on M1 to M7 in the keep-out."""
+    tech = block.getTech()
+    top_level = tech.findLayer(top).getRoutingLevel()
+    allowed = {layer.getName() for layer in tech.getLayers()
+               if layer.getRoutingLevel() and layer.getRoutingLevel() <= top_level}
+    keepout_layers = {f"M{n}" for n in range(1, 8)}
+    routed, high, inside = 0, [], []
+    nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+    print(f"Reading the signal wires of {len(nets)} nets", flush=True)
+    for net in nets:
+        seen = False
+        for layers, box in wire_shapes(net):
+            seen = True
+            metals = {name for name in layers if name.startswith("M")}
+            if metals - allowed or "?" in layers:
+                high.append(f"{net.getName()} {'/'.join(sorted(layers))}")
+            if metals & keepout_layers and overlap([value / dbu for value in box], inner):
+                inside.append(f"{net.getName()} {'/'.join(sorted(layers))}")
+        routed += seen
+    if not routed:
+        check.item("signal wires", False, "the database holds no routed signal net")
+        return
+    check.item("signal wire layers", not high,
+               f"{routed} routed nets, {len(high)} shapes above {top} or on an unknown via {high[:3]}")
+    check.item("keep-out free of wires", not inside, f"{len(inside)} signal shapes on M1-M7 inside {inside[:3]}")
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py PLACED.odb CONFIG.mk")
+    arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+    routed = "--routed" in sys.argv[1:]
+    if len(arguments) != 2:
+        sys.exit("usage: check_floorplan.py [--routed] DATABASE.odb CONFIG.mk")
+    sys.argv[1:] = arguments
     check = Checker()
     settings = read_settings(sys.argv[2])
     needed = ["TILE_UTILIZATION", "TILE_UTILIZATION_LIMIT", "TILE_ASPECT", "TILE_KEEPOUT",
@@ -132,6 +186,8 @@ def main():
     aspect = float(settings["TILE_ASPECT"])
     check.item("outline aspect", abs(width / height - aspect) < 0.005 * aspect,
                f"{width / height:.3f}, target {aspect:g}")
+    check.item("frozen outline", abs(width - FROZEN_OUTLINE[0]) < 0.005 and abs(height - FROZEN_OUTLINE[1]) < 0.005,
+               f"{width:.2f} x {height:.2f} um, fixed at {FROZEN_OUTLINE[0]:.2f} x {FROZEN_OUTLINE[1]:.2f} um")
     unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
     check.item("every cell placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
@@ -176,6 +232,20 @@ def main():
     linear = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x128"]
     check.item("macro count", len(banks) == 16 and len(linear) == 2,
                f"{len(banks)} banks, {len(linear)} linear macros")
+
+    # Macro pins on the M4 tracks, where the router can reach them
+    grid = block.findTrackGrid(block.getTech().findLayer("M4"))
+    tracks = set(grid.getGridY()) if grid else set()
+    off_track = []
+    for inst in macros:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = iterm.getBBox()
+            if (box.yMin() + box.yMax()) // 2 not in tracks:
+                off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check.item("macro pins on tracks", bool(tracks) and not off_track,
+               f"{len(off_track)} M4 pins off the M4 tracks {off_track[:2]}" if tracks else "no M4 track grid")
     wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in macros if inst.getOrient() not in LEGAL_ORIENTATIONS]
     check.item("macro orientation", not wrong, f"M4 pins on a vertical edge; off {wrong[:3]}")
     loose = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
@@ -208,7 +278,8 @@ def main():
     east_macro = max(linear, key=lambda inst: inst.getBBox().xMin()) if linear else None
     if west_macro and east_macro:
         a, b = box_um(west_macro.getBBox(), dbu), box_um(east_macro.getBBox(), dbu)
-        centred = abs((a[1] + a[3]) / 2 - (core[1] + core[3]) / 2) < 0.3
+        # The origin sits on a 2.16 um step, so that the M4 pins meet the tracks
+        centred = abs((a[1] + a[3]) / 2 - (core[1] + core[3]) / 2) <= 1.08 + 1e-3
         facing = west_macro.getOrient() in ("R0", "MX") and east_macro.getOrient() in ("MY", "R180")
         check.item("linear macros", abs(a[2] - b[0]) < 1e-3 and centred and facing,
                    f"back to back at x {a[0]:.2f}, {'centred' if centred else 'off centre'}, "
@@ -312,6 +383,10 @@ def main():
                  if box.getTechLayer() and box.getTechLayer().getRoutingLevel() > top_level]
     check.item("routing layers", top == "M7" and not high_pins,
                f"MAX_ROUTING_LAYER {top}, {len(high_pins)} signal pins above it")
+
+    # Routed signal wires
+    if routed:
+        check_routing(check, block, dbu, inner, top)
 
     if check.failures:
         print(f"Floorplan check FAILED: {check.failures} items missed", flush=True)

@@ -40,6 +40,7 @@ module spt_tile_tb;
   localparam logic [7:0] CMD_POISON = 8'h13;
   localparam logic [7:0] CMD_RING_JOIN = 8'h14;
   localparam logic [7:0] CMD_HEADER = 8'h15;
+  localparam logic [7:0] CMD_OBSERVE = 8'h16;
 
   // Ring outcomes
   localparam int RING_PASS = 0;
@@ -219,6 +220,35 @@ module spt_tile_tb;
       if (beat[128]) bcast_gap = 1 + (bcast_gap_max > 0 ? $urandom_range(bcast_gap_max) : 0);
     end
   end
+
+  // Delivery buffer occupancy
+  // The bench drives and checks only the ports, and sign-off builds must not reach inside the
+  // design, so the peek at the delivery buffer is built only with +define+SPT_TB_OBSERVE. It
+  // shows that a run really fills the buffer while a vector waits to be taken.
+  bit delivery_window = 0;
+  int delivery_peak = 0;
+  int delivery_waits = 0;
+
+`ifdef SPT_TB_OBSERVE
+  always @(negedge clk_core) begin
+    if (delivery_window) begin
+      if (int'(dut.u_spad.u_delivery.count) > delivery_peak) delivery_peak = int'(dut.u_spad.u_delivery.count);
+      if (dut.u_spad.u_delivery.full && dut.u_spad.vector_valid) delivery_waits++;
+    end
+  end
+`endif
+
+  task automatic report_delivery();
+`ifdef SPT_TB_OBSERVE
+    $display("tb: %0t: delivery buffer peak %0d of %0d entries, full with a vector waiting in %0d cycles",
+             $time, delivery_peak, DELIVERY_DEPTH, delivery_waits);
+    if (delivery_peak != DELIVERY_DEPTH || delivery_waits == 0)
+      fail($sformatf("delivery buffer peak %0d entries and %0d cycles full with a vector waiting, expected %0d entries and a wait",
+                     delivery_peak, delivery_waits, DELIVERY_DEPTH));
+`else
+    $display("tb: %0t: delivery buffer occupancy not observed in this build (+define+SPT_TB_OBSERVE)", $time);
+`endif
+  endtask
 
   // Ring forwarding check and packet collection
   logic [8:0]   ring_previous = '0;
@@ -638,6 +668,17 @@ module spt_tile_tb;
         end
 
         CMD_RING_JOIN: while (ring_background != 0) @(posedge clk_ring);
+
+        CMD_OBSERVE: begin
+          if (a == 0) begin
+            delivery_peak = 0;
+            delivery_waits = 0;
+            delivery_window = 1;
+          end else begin
+            delivery_window = 0;
+            report_delivery();
+          end
+        end
 
         default: begin
           fail($sformatf("unknown command 0x%016x at line %0d", word, pc - 1));
