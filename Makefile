@@ -68,6 +68,7 @@ clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
 
 include flow/backend.mk
+include flow/views.mk
 
 # Checks on the sources and the placed design
 SIGNOFF_OUT := build/signoff
@@ -97,15 +98,30 @@ scan-sim: place
 bus-plan: place
 	openroad -python -exit scripts/check_bus_plan.py $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 
-.PHONY: vt-share
+.PHONY: vt-share hot-spot
 
 vt-share:
 	@mkdir -p $(CHECKS)
 	set -o pipefail; openroad -python -exit scripts/check_vt_share.py $(RESULTS)/6_final.odb | tee $(CHECKS)/vt_share.log
 
+hot-spot: activity
+	@mkdir -p $(CHECKS)
+	set -o pipefail; openroad -python -exit scripts/check_hot_spot.py $(RESULTS)/6_final.odb --sdc constraints/spt_tile_func.sdc \
+		--spef $(RESULTS)/6_final.spef --saif $(ACTIVITY) | tee $(CHECKS)/hot_spot.log
+
+# Switching activity of the bench's workload run, for the hot-spot map
+ACTIVITY := $(ROOT)/build/activity/workload.saif
+
+.PHONY: activity
+
+activity: $(ACTIVITY)
+
+$(ACTIVITY): $(VERILOG_FILES) design.json $(wildcard tb/*.sv) $(wildcard tests/cases/workload.*) scripts/workload_activity.py
+	python3 scripts/workload_activity.py --build $(dir $(ACTIVITY)) --threads 3
+
 # Checks on the routed database that sign-off reads
 CHECKS := $(ROOT)/build/checks
-ROUTED_CHECKS := routed-floorplan routed-bus-plan clock-tree scan-sim-final xcheck vt-share
+ROUTED_CHECKS := routed-floorplan routed-bus-plan clock-tree scan-sim-final xcheck vt-share hot-spot
 
 .PHONY: routed-checks $(ROUTED_CHECKS)
 

@@ -306,6 +306,38 @@ the chip grid. Static IR drop is at most 3% per rail at TT, with 1.2 mW per
 bank and 3.0 mW per linear macro. LVT is the base flavour (flops, clock tree,
 most logic), and SLVT is used only where repair needs it, at most 28% of cells.
 
+The hot spot is measured on a TT power map. Each cell's power from OpenSTA is
+spread over its footprint, and every bank counts 1.2 mW and every linear macro
+3.0 mW in place of their Liberty power. A 24 x 24 um window slides over the
+die in 1 um steps, skipping windows that overlap the keep-out, and the
+hottest window must lie within 24 um of the keep-out. The activity is that of
+the testbench's workload run from its first phase to its end (39,370 core
+cycles), simulated on the RTL by ``make activity`` into
+``build/activity/workload.saif``. Flip-flops, SRAM and clock gate outputs and
+nets that keep their RTL name take the simulated activity, matched by name,
+and OpenSTA propagates it through the remaining gates. ``make hot-spot``
+builds the activity first. OpenSTA's default activity overstates the
+multiplier trees. On r04, propagation from
+the flip-flops, SRAM outputs and ports alone gives the multipliers' named
+nets 1.17 toggles a cycle, against 0.03 in the simulation.
+
+=======================  ========  ==============  ==================  ===============  ======
+Database                 Activity  Standard cells  Hottest window      Gap to keep-out  Result
+=======================  ========  ==============  ==================  ===============  ======
+r04, global route        default   110.83 mW       6.079 mW, lane 3    30.00 um         fail
+r04, global route        workload  25.15 mW        1.375 mW, banks 13  58.69 um         fail
+                                                   and 14
+r05, placed              default   119.56 mW       4.308 mW, lanes 1   74.40 um         fail
+                                                   and 5
+r05, placed              workload  15.94 mW        1.371 mW, banks 3   74.69 um         fail
+                                                   and 4
+=======================  ========  ==============  ==================  ===============  ======
+
+With the workload activity the banks set the map. A window over two banks
+holds 1.371 mW from their figures alone, so on both databases about 800
+windows lie within 1% of the hottest, 59 of them within 24 um of the
+keep-out, and the verdict turns on less than 0.3% of logic power.
+
 Budgets
 -------
 

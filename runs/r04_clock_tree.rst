@@ -57,3 +57,9 @@ record was written. Its pin access reports all 534 linear macro pins off the
 M4 tracks (DRT-0419) and paths not found at those macros (DRT-0255), so the
 macro script must snap the linear macros to the track grid. No routed timing,
 DRC count or GDS exists yet.
+
+The detailed route of r04 was started again later, at 6 threads. After 25
+minutes of pin access and 15 of the first pass it stood at 20% of that pass,
+with 22 paths not found at the linear macro pins (DRT-0255), and had grown to
+32.5 GB. It was stopped there, because the memory left was too little for
+r05 beside it, and r05 carries the track fix.
