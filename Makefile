@@ -31,7 +31,9 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/outline.tcl flow/pins.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/stations.tcl scripts/bus_plan.json flow/scan_stitch.tcl flow/check_timing_setup.tcl \
 	constraints/spt_tile_shift.sdc
 
-# Run a stage when the hash of its inputs differs from the one stored after its last good run
+# Run a stage when the hash of its inputs differs from the one stored after its last good run.
+# RESTAMP=1 stores the new hash over an existing result instead, for use only
+# after a change to the hashing itself, when the stage inputs are unchanged.
 # $(1) stage, $(2) inputs, $(3) ORFS targets and settings, $(4) result that must exist,
 # $(5) cell list that the stage may not use, hashed with the inputs
 define run_stage
@@ -40,6 +42,9 @@ define run_stage
 	hash=$$(cd $(ROOT) && (sha256sum $(2) && echo "$(TILE_OUTLINE)" && echo "$(5)") | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(4)"; \
+	elif [ -f $(RESULTS)/$(4) ] && [ "$(RESTAMP)" = 1 ]; then \
+		echo "$(1): stamped again, keeping $(4)"; \
+		echo $$hash > $(STAMPS)/$(1); \
 	else \
 		echo "$(1): running"; \
 		rm -f $(STAMPS)/$(1); \

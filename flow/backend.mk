@@ -11,8 +11,7 @@ CTS_SETTINGS = \
 	TILE_CLOCK_WIRE_LENGTH=50 \
 	PRE_CTS_TCL=$(ROOT)/flow/cts_prepare.tcl \
 	POST_CTS_TCL=$(ROOT)/flow/cts_repair.tcl
-CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl \
-	constraints/spt_tile_func.sdc
+CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl constraints/spt_tile_func.sdc
 
 # Routing
 ROUTE_SETTINGS = \
@@ -21,7 +20,14 @@ ROUTE_SETTINGS = \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_report.tcl \
 	MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
 	MAX_REPAIR_ANTENNAS_ITER_DRT=5
-ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/backend.mk flow/route_layers.tcl flow/route_report.tcl
+ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/route_layers.tcl flow/route_report.tcl
+
+# Timing ECO on the routed database
+# The stage reads ORFS's routed copy, 5_3_fillcell.odb, and writes its result
+# as 5_route.odb too, which the final stage reads. A route run with unchanged
+# inputs keeps its stamp but restores 5_route.odb, so the ECO result is copied
+# back whenever the two differ.
+ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/eco.tcl constraints/spt_tile_func.sdc
 
 # Final
 # The platform has no metal fill rules, so the project gives its own: one wire
@@ -31,19 +37,22 @@ FINAL_SETTINGS = \
 	FILL_CONFIG=$(ROOT)/flow/final_fill.json \
 	PRE_FINAL_REPORT_TCL=$(ROOT)/flow/final_layers.tcl \
 	POST_FINAL_REPORT_TCL=$(ROOT)/flow/final_timing.tcl
-FINAL_INPUTS = $(STAMPS)/route flow/config.mk flow/backend.mk flow/final_fill.json flow/final_layers.tcl \
-	flow/final_timing.tcl
+FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/final_fill.json flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: cts route final signoff
+.PHONY: cts route eco final signoff
 
 cts: place
-	$(call run_stage,cts,$(CTS_INPUTS),do-cts DONT_USE_CELLS='$(HOLD_DONT_USE)' $(CTS_SETTINGS),4_cts.odb,$(HOLD_DONT_USE))
+	$(call run_stage,cts,$(CTS_INPUTS),do-cts DONT_USE_CELLS='$(HOLD_DONT_USE)' $(CTS_SETTINGS),4_cts.odb,$(HOLD_DONT_USE) $(CTS_SETTINGS))
 
 route: cts
-	$(call run_stage,route,$(ROUTE_INPUTS),do-route DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_route.odb,$(HOLD_DONT_USE))
+	$(call run_stage,route,$(ROUTE_INPUTS),do-route DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
 
-final: route
-	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds DONT_USE_CELLS='$(HOLD_DONT_USE)' $(FINAL_SETTINGS),6_final.gds,$(HOLD_DONT_USE))
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco DONT_USE_CELLS='$(HOLD_DONT_USE)',5_4_eco.odb,$(HOLD_DONT_USE))
+	@cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+final: eco
+	$(call run_stage,final,$(FINAL_INPUTS),do-finish do-gds DONT_USE_CELLS='$(HOLD_DONT_USE)' $(FINAL_SETTINGS),6_final.gds,$(HOLD_DONT_USE) $(FINAL_SETTINGS))
 
 # Whole sign-off run, then the project's own checks on the same database.
 # Every check runs even when an earlier one fails.
