@@ -61,13 +61,11 @@ proc buffer_pins {inst} {
 
 # Hang each SRAM clock pin on the register tree
 # Each macro gets a buffer of its own, of the leaf buffer's cell, fed one tree
-# level above the leaf buffer of its nearest register. The macro clock pins lie
-# up to 45 um deep in the routing-only channels, and the level taken back
-# offsets part of that wire. A net that runs down a channel gets double width
-# and spacing to cut the pin's slew. The linear macros have a register within
-# 5 um and their clock pins sit among 267 pins off the M4 tracks, so their nets
-# keep the default rule.
-create_ndr -name sram_clock -width *2 -spacing *2
+# level above the leaf buffer of its nearest register. A net that runs down a
+# channel, up to 45 um, gets triple width and spacing to cut the pin's slew
+# (64.4 ps at TT in r05 with double). The linear macros have a register within
+# 5 um, so their nets keep the default rule.
+create_ndr -name sram_clock -width *3 -spacing *3
 set trees [dict create]
 set index 0
 foreach entry $::tile_sram_clocks {
@@ -161,6 +159,59 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 source $::env(TILE_SDC_FUNC)
 puts "Scan enable: [llength [[$block findNet scan_en] getITerms]] loads left on the port net"
+
+# Balance the port registers
+# Sign-off holds the registers on port paths within 45 ps (5% of the period)
+# of the mean clock arrival. On r05, 15 of 868 lay more than 30 ps off at SS,
+# most of them on gated branches or at the ends of scan chains. An early one
+# gets a buffer of its own on its clock pin. A late one moves to the net above
+# its leaf buffer, which is the same clock one buffer earlier.
+set port_inputs [get_ports -filter "direction == input" {noc_* bcast_* ring_* scan_in*}]
+set port_outputs [get_ports -filter "direction == output" {noc_* bcast_* ring_* scan_out*}]
+set port_clock_pins [dict create]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+    dict set port_clock_pins [get_full_name $clock_pin] 1
+  }
+}
+foreach pin [get_fanin -to $port_outputs -startpoints_only -flat] {
+  if {[get_property $pin is_register_clock]} {
+    dict set port_clock_pins [get_full_name $pin] 1
+  }
+}
+set latencies {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set port_window 30.0
+set delayed 0
+set raised 0
+foreach name [dict keys $port_clock_pins] {
+  set pin [get_pins $name]
+  if {[get_name [get_property $pin clocks]] ne "clk_core"} {
+    continue
+  }
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean_arrival}]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$offset < -$port_window} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_$delayed
+    incr delayed
+  } elseif {$offset > $port_window} {
+    set leaf_buffer [driver_buffer [$iterm getNet]]
+    if {$leaf_buffer ne ""} {
+      $iterm disconnect
+      $iterm connect [[dict get [buffer_pins $leaf_buffer] input] getNet]
+      incr raised
+    }
+  }
+}
+estimate_parasitics -placement
+puts [format "Port registers: mean arrival %.1f ps, %d delayed by a buffer, %d raised one level" \
+  $mean_arrival $delayed $raised]
 
 # Repair setup and hold in the functional mode
 repair_timing_helper

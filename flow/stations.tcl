@@ -1,16 +1,13 @@
-# Pipeline stations into their planned regions, after global placement
-#
-# The bus plan (doc/bus_plan.rst, scripts/bus_plan.json) gives each station of
-# a long bus a region. Global placement pulls some station flops toward their
-# fan-in instead: on r02, 25 of the 129 south broadcast flops and 475 of the
-# 688 bank request flops lay outside their regions. Each station flop outside
-# its region moves to the nearest point inside it, 1 um from the edge, before
-# design repair and detailed placement. Then the chains are stitched.
+# Bus plan stations into their regions
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set plan [file join [file dirname $::env(TILE_FLOW)] scripts bus_plan.json]
-set margin 1.0
+
+# Move station flops that global placement pulled toward their fan-in into
+# the nearest point of their region. The 3 um margin leaves room for
+# legalization: with 1 um, 46 of 688 bank request flops ended just outside (r05).
+set margin 3.0
 
 # One line per station pattern: x0 y0 x1 y1 and a regular expression
 set lines [split [exec python3 -c {

@@ -237,7 +237,9 @@ module spt_b_feeder
 
   // Track granted reads until their data arrives
   logic [1:0] flight_valid;
-  logic [1:0] flight_slot [2];
+  // Keep this array packed. Yosys merges the two words of an unpacked array
+  // into one memory word, which renames the second stage's flops.
+  logic [1:0][1:0] flight_slot;
   logic [3:0] land;
 
   always_ff @(posedge clk) begin
