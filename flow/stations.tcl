@@ -5,9 +5,10 @@ set dbu [$block getDbUnitsPerMicron]
 set plan [file join [file dirname $::env(TILE_FLOW)] scripts bus_plan.json]
 
 # Move station flops that global placement pulled toward their fan-in into
-# the nearest point of their region. The 3 um margin leaves room for
-# legalization: with 1 um, 46 of 688 bank request flops ended just outside (r05).
-set margin 3.0
+# the nearest point of their region. The 5 um margin leaves room for
+# legalization: with 1 um, 46 of 688 bank request flops ended just outside
+# (r05), and with 3 um one (r06).
+set margin 5.0
 
 # One line per station pattern: x0 y0 x1 y1 and a regular expression
 set lines [split [exec python3 -c {

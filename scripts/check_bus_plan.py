@@ -91,8 +91,9 @@ class Netlist:
             if net is None or net.getSigType() in ("POWER", "GROUND") or net.getId() in seen:
                 continue
             seen.add(net.getId())
+            # Skip the scan outputs, since a chain may end on any flop
             for bterm in net.getBTerms():
-                if bterm.getIoType() == "OUTPUT":
+                if bterm.getIoType() == "OUTPUT" and not bterm.getName().startswith("scan_out"):
                     reached.add(bterm.getName())
             for iterm in net.getITerms():
                 if not iterm.isInputSignal():
