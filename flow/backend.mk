@@ -15,7 +15,6 @@ CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair
 
 # Routing
 ROUTE_SETTINGS = \
-	TILE_LAYER_ADJUSTMENT=0.25 \
 	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_layers.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_report.tcl \
 	MAX_REPAIR_ANTENNAS_ITER_GRT=5 \

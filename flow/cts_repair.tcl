@@ -221,6 +221,29 @@ repair_timing_helper
 # them scan inputs, and a second pass picks them up.
 repair_timing_helper -hold
 
+# Mend the scan inputs that hold repair leaves
+# repair_timing -hold stops on a few scan inputs whose driver also feeds
+# logic with little setup slack (RSZ-0064, 6.3 ps short at
+# u_spad/gen_bank[5].u_bank/tag_lane[2] in r05). Each such pin gets a delay
+# cell of its own, for up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {![string match */SI [get_full_name $pin]]} {
+      continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name scan_hold_${round}_$mended -net_name scan_hold_${round}_$mended
+    incr mended
+  }
+  puts "Scan hold mending, round $round: $mended pins"
+  if {!$mended} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Legalize the new cells
 detailed_placement
 check_placement -verbose
