@@ -274,5 +274,15 @@ segment delays            every segment within budget                 pass
 Station S has no timing reason to sit at the south edge, because its input
 and output wires add up to the same length anywhere on the column, so the
 placer spreads part of it. The bank request registers are pulled toward the
-update units in the middle band. Both need their flops placed by the flow
-(for example fixed before global placement) for the check to pass.
+update units in the middle band. The flow therefore moves every station flop
+into its region after global placement.
+
+Results on r05 and r06
+----------------------
+
+On the placed database of r05 the check passes 51 of 52 items. Station S is
+whole. ``flow/stations.tcl`` moved 566 flops, but legalization then left 46 of
+688 bank request flops up to 0.3 um outside their mouth regions, with the
+script's 1 um margin. With a 3 um margin (r06) one flop was left 0.2 um
+outside, so the margin is now 5 um. Every stage count and segment budget is
+met on both. Neither run has a routed database that this check has read.

@@ -286,7 +286,11 @@ outline above at 52% utilization, 264.06 x 176.04 um, or 46,485 um2 of die
 area, which is now a fixed goal. The outline script still derives it from the
 synthesized area, and ``scripts/check_floorplan.py`` fails any database whose
 outline differs. After freeze, an RTL change needs a reason from a report, a
-review finding or a failing test.
+review finding or a failing test. One has followed so far: the B feeder's
+two-stage ``flight_slot`` array is packed, because Yosys merged the unpacked
+array into one memory word, its second stage lost its RTL name, and
+sign-off's rtl check failed on r05's placed database. The function is the
+same, and the cell count moves by 11.
 
 The linear macros sit on a 2.16 um step in y, within 1.08 um of the vertical
 centre, because their M4 pins meet the M4 tracks only when the macro origin is

@@ -16,6 +16,11 @@ r02     6        place  -37.2       -2.97     165        n/a    0.194     not ro
 r03     6        place  -31.2       -6.78     418        n/a    0.195     not routed  25,327, 56%
 r04     6        cts    -5.0        -0.008    n/a        -0.5   n/a       not routed  n/a
 r04     6        grt    -18.3       -0.041    n/a        +8.3   0         not routed  n/a
+r05     6        place  -17.7       -0.051    n/a        n/a    0.194     not routed  25,327, 56%
+r05     6        cts    -18.4       -0.037    n/a        -6.6   n/a       not routed  n/a
+r05     6        grt    -39.4       -0.074    2          -2.1   0         not routed  n/a
+r06     6        place  -6.8        -0.023    n/a        n/a    n/a       not routed  n/a
+r06     6        cts    -18.6       n/a       n/a        -31.1  n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 Records of the runs that decided something:
@@ -24,3 +29,5 @@ Records of the runs that decided something:
 - :doc:`r02_placement`
 - :doc:`r03_scan_chains`
 - :doc:`r04_clock_tree`
+- :doc:`r05_full_pass`
+- :doc:`r06_port_registers`

@@ -1,0 +1,105 @@
+r05: first full pass
+====================
+
+The whole flow ran from synthesis with ``make final`` at 8 threads, on the
+frozen RTL, with four changes from r04. The linear macros sit on a 2.16 um
+step so that their M4 pins meet the tracks. Station flops of the bus plan move
+into their regions after global placement (``flow/stations.tcl``). Each bank's
+clock buffer sits at its channel mouth. Hold repair may use the HB delay cells
+from the tree on, with a 5 ps margin in place of 10.
+
+Placement
+---------
+
+Synthesis gave 111,790 cells. ``flow/stations.tcl`` moved 566 of 1,973
+station flops into their regions. Detailed placement ended at 54.9%
+utilization with setup 17.7 ps short at SS (TNS -50.6 ps), against 31.2 ps in
+r03. The worst paths run from a bank's ``update_read`` flag into another
+bank's write data register.
+
+.. code-block:: text
+
+   u_spad/gen_bank[10].u_bank/update_read$_SDFF_PP0_/QN   u_spad/gen_bank[15].u_bank/data[9]$_DFF_P_/D   -17.65
+   Vt mix: 114279 LVT, 8 SLVT (0.0% SLVT)
+
+``scripts/check_floorplan.py`` passed all items on the placed database, with
+the new checks of the frozen outline and of macro pins on the M4 tracks (534
+pins off the tracks in r04, none here). The bus plan check passed 51 of 52
+items. Station S is now whole, but 46 of 688 bank request register flops lie
+just outside their mouth regions (the first 0.3 um west of its box), because
+detailed placement pushed them past the 1 um margin that the station script
+leaves.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   After the tree, slow corner: setup -18.4 ps, hold 1.0 ps
+   After the tree, fast corner: setup 187.0 ps, hold -6.6 ps
+
+Hold repair added 178 buffers, against 14,743 and 2,169 in r04. One scan input
+(``u_spad/gen_bank[5].u_bank/tag_lane[2]``) stays 6.3 ps short, and the
+resizer reports that it cannot repair it (RSZ-0064). The stage took 26
+minutes.
+
+``scripts/clock_report.py`` on the tree database, placement estimate:
+
+======  ==========================  ======  ============  ===============
+Corner  Insertion min, mean, max    Skew    Port offset   Clock pin slew
+======  ==========================  ======  ============  ===============
+SS      379, 449, 520 ps            141 ps  53.7 ps       83.3 ps
+TT      278, 332, 383 ps            105 ps  38.4 ps       64.4 ps
+FF      221, 265, 305 ps            84 ps   29.9 ps       54.9 ps
+======  ==========================  ======  ============  ===============
+
+The bank clock buffers at the channel mouths brought the worst clock pin slew
+at TT from 70.8 to 64.4 ps, still over the 60 ps limit. The port registers lie
+up to 53.7 ps from the mean arrival at SS, over the 45 ps limit (5% of the
+period). The skew grew from 115 to 141 ps at SS.
+
+Global route
+------------
+
+Global routing finished with no overflow (1,203,504 um; M2 42.6%, M3 42.2%,
+M4 33.2%, M5 21.4%, M6 23.4%, M7 4.2%) after 4 extra iterations.
+
+.. code-block:: text
+
+   After global route, slow corner: setup -39.4 ps, hold 6.3 ps
+   After global route, fast corner: setup 231.8 ps, hold -2.1 ps
+
+The worst setup endpoint is again a clock gate enable,
+``u_spad/u_queue/gen_entry[0].u_gate/u_icg/ENA``, with two endpoints left
+failing and TNS -65 ps after repair (RSZ-0062).
+
+Detailed route
+--------------
+
+The first detailed route ran at 8 threads. Its first pass took 77 minutes and
+ended with 50,662 violations, 62% of them on M2, at a peak of 38.8 GB:
+
+.. code-block:: text
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+   EOL              0   2983      0    632      0    333      0     29
+   Metal Spacing  328   1250      0   2935      0    757      0    244
+   Recheck         42   7376      0   4856      0   1184      0    206
+   Short            0   4590    185   1418     43    648     51    231
+   eolKeepOut       0  15321      0   2076      0   1524      0    127
+   [INFO DRT-0267] cpu time = 09:55:09, elapsed time = 01:17:06, memory = 36911.04 (MB), peak = 38772.14 (MB)
+
+The second pass reached 20% in 22 minutes, so the route would not have ended
+in the hours left for this pass. It was stopped, and detailed routing ran
+again from the same global route at 14 threads, cut after its first pass
+(``DETAILED_ROUTE_END_ITERATION=1``, no antenna repair), so that a GDS and a
+whole sign-off run exist, dirty as they are. The global route gave M2 and M3
+the same 0.25 capacity adjustment as the upper layers. The next run reserves
+more of M2 (0.50) and M3 (0.35) and 0.15 above, to move wires off M2.
+
+Sources
+-------
+
+r05 ran from the flow scripts of commit 307eaa5 and the RTL as frozen, before
+the B feeder's ``flight_slot`` array was packed. The ECO stage and the
+per-stage hashing of ``flow/backend.mk`` came later, so r05 has no ECO.

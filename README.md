@@ -20,10 +20,12 @@ monitor keep-out (hatched). It is made by `scripts/dump_placement.py` and
 
 ## Status
 
-The tile is not signed off. Function, coverage and mutants pass, and the
-layout has been taken through detailed placement. The clock tree has been
-built once on a trial copy. Routing, the GDS and a whole sign-off run are
-still to come. Open items stand in `signoff/pending`.
+The tile is not signed off. The RTL is frozen, with the outline fixed at
+264.06 x 176.04 um (46,485 um2). Function, coverage and mutants pass. Run r05
+took the full design from synthesis through placement, clock tree and global
+route with no overflow. Its detailed route did not converge in the time of the
+run, so the routed database that sign-off reads was cut after two passes of
+the router and is not clean. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,17 +35,20 @@ still to come. Open items stand in `signoff/pending`.
 | Scatter writes per lane cycle | 0.75, reported | 0.615 (7345 in 1992 cycles), open | bench `workload` |
 | Update rate per lane cycle | reported | 0.511 (6104 in 1991 cycles) | bench `workload` |
 | Inner product, steps per cycle | reported | 3.64 (15137 steps in 4158 cycles) | bench `workload` |
-| Coverage, lines and branches | at least 90% | 99.86% and 99.82% | `make bench` |
-| Mutants, all and control | 26 of 30, 14 of 20 | pass, two survivors listed | `make bench` |
-| Synthesized cells | planned 110,000 | 111,804 | `make synth` (r03) |
-| Outline and utilization | 3:2, 52% at start | 264 x 176 um, 54.9% placed | r03 |
-| Setup slack at placement, SS | about -45 ps | -31.2 ps, TNS -6.78 ns | r03 |
-| Scan chains | at most 500 flops | 48 chains, longest 425 | r03, `make check-floorplan` |
-| SLVT share | at most 28% | 0.0% (5 cells) at placement | r03 |
-| Keep-out, pins, macros, layers | floorplan targets | pass | r03, `make check-floorplan` |
-| Bus plan | stations in regions, stages, budgets | stages and budgets pass; station S and bank request registers outside their regions | r02, `scripts/check_bus_plan.py` |
-| Slack after the clock tree (trial) | 0 ps | setup -5.0 ps at SS, hold -0.5 ps at FF | r04 |
-| Hold, routing, DRC, LVS, IR drop, power | sign-off | not run yet | |
+| Coverage, lines and branches | at least 90% | 99.86% of lines | `make bench` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
+| Synthesized cells | at most 150,000 (sign-off `size`) | 111,790 | r05 |
+| Outline and utilization | 3:2, 52% at freeze | 264.06 x 176.04 um, 56% placed | r05 |
+| Setup slack, SS | 0 ps | -17.7 ps placed, -18.4 ps after the tree, -39.4 ps at global route | r05 |
+| Hold slack, FF | 0 ps | -6.6 ps after the tree, -2.1 ps at global route | r05 |
+| Scan chains | at most 500 flops | 48 chains, longest 425 | r05, `make check-floorplan` |
+| SLVT share | at most 28% | 0.0% (8 cells) at placement | r05 |
+| Keep-out, pins, macros, layers | floorplan targets | pass, with macro pins on the M4 tracks | r05, `make check-floorplan` |
+| Port registers from the mean arrival, SS | 45 ps | 53.7 ps (r05), 38.7 ps (r06) after the tree | `scripts/clock_report.py` |
+| Clock pin slew, TT | 60 ps | 64.4 ps (r05), 61.2 ps (r06, ring clock) after the tree | `scripts/clock_report.py` |
+| Bus plan | stations in regions, stages, budgets | 51 of 52 items at placement, 46 bank request flops just outside | r05, `make bus-plan` |
+| Hot spot next to the keep-out | hottest 24 x 24 um window | fails, a near tie of bank windows | r05 placed, `make hot-spot` |
+| Routing, DRC, LVS, IR drop, power | sign-off | see `runs/r05_full_pass.rst` | r05 |
 
 ## Tools
 
@@ -62,11 +67,16 @@ command `signoff`, which judges every result.
 | `make place` | floorplan, macros, power grid, scan, global and detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make route`, `make final`, `make signoff` | the back end and the whole sign-off run (not yet run through) |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, timing ECO on the routed database, fill and GDS |
+| `make signoff` | the whole sign-off run, then the project checks on the same routed database |
+| `make routed-checks` | the project checks alone: floorplan and layers, bus plan, clock tree, scan shift, reset X, SLVT share, hot spot |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
+| `make activity` | the workload's switching activity for the hot-spot map |
 | `make model` | the Murphi models and the reservation-loop model (outside CI) |
 | `make ci` | what continuous integration runs (`.ci/run`) |
 
-The build folder is `build/`, which may be a link to a cache folder.
+The build folder is `build/`, which may be a link to a cache folder. Each
+stage runs again only when the content of its inputs changes.
 
 ## Documents
 
