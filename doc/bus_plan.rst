@@ -246,9 +246,9 @@ delay           the worst path between the two stages fits the segment's budget
 ==============  ==================================================================
 
 The stage item follows only the data pins of flops, clock gate enables and
-SRAM inputs, so scan chains do not count as paths. On a placed database the
-clocks stay ideal and skew is left to sign-off. With a SPEF the database has
-its clock tree, so the SDC propagates the clocks. The layer pairs are not
+SRAM inputs, so scan chains do not count as paths. Clocks stay ideal, on a
+routed database too, so that a segment's delay runs from the launching clock
+edge at the register and leaves skew to sign-off. The layer pairs are not
 checked.
 
 Results on r02

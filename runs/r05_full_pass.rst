@@ -97,6 +97,18 @@ whole sign-off run exist, dirty as they are. The global route gave M2 and M3
 the same 0.25 capacity adjustment as the upper layers. The next run reserves
 more of M2 (0.50) and M3 (0.35) and 0.15 above, to move wires off M2.
 
+At 14 threads the cut route took 2 hours 7 minutes, with a peak of 45.4 GB.
+Its second pass brought the violations from 50,662 to 10,606, still 58% of
+them on M2:
+
+.. code-block:: text
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing  106    234      0   1246      0    141      0     34
+   Short            0    589     13    349      1    129      1      5
+   eolKeepOut       0   3882      0    638      0    579      0     55
+   [INFO DRT-0199]   Number of violations = 10606.
+
 Sources
 -------
 

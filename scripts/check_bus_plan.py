@@ -228,9 +228,6 @@ netlist = Netlist(block)
 print(f"Read {database}: {len(netlist.instances)} registers and macros", flush=True)
 
 # Set up timing at SS
-# A routed database has its clock tree, so the SDC propagates the clocks.
-if spef:
-    design.evalTclString("set ::clock_tree_built 1")
 design.evalTclString(f"read_sdc {{{sdc}}}")
 if spef:
     design.evalTclString(f"read_spef {{{spef}}}")

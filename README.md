@@ -12,7 +12,7 @@ configures the tile. The tile is implemented flat in ASAP7 at 909 ps
 
 ![Placed tile](doc/images/placement.png)
 
-The picture shows the tile placed in run r03 on a 264 x 176 um outline: banks
+The picture shows the cells of the routed r05 database on the 264 x 176 um outline: banks
 (grey, north and south rows), linear macros (grey, west), NoC port (orange),
 stream engine (green), lanes (blue), banked scratchpad logic (red) and the
 monitor keep-out (hatched). It is made by `scripts/dump_placement.py` and
