@@ -109,6 +109,84 @@ them on M2:
    eolKeepOut       0   3882      0    638      0    579      0     55
    [INFO DRT-0199]   Number of violations = 10606.
 
+Final and sign-off
+------------------
+
+The final stage added fill and wrote the GDS. Its extracted timing, read into
+each corner:
+
+.. code-block:: text
+
+   Routed, slow corner: setup -58.4 ps, hold -0.5 ps
+   Routed, fast corner: setup 213.7 ps, hold -13.1 ps
+
+The whole sign-off run (``signoff run signoff/spt_tile.toml --record``, both
+modes, SS, TT and FF) read this database and GDS. Its results:
+
+==============  ======  =============================================================
+Check           Result  Figure
+==============  ======  =============================================================
+lock            pass
+design, bench   pass    16 bench items, 12 runs
+coverage        pass    99.86% of lines
+mutants         pass    30 of 30, 20 of 20
+gatesim         pass    24 items, synthesized and final netlists
+size            pass    111,790 cells
+equiv           pass    final against synthesized netlist, scan_en = 0
+rtl             pass    final netlist against the current RTL, 78 of 61,850 points
+                        on random runs
+structure       pass
+crossings       pass    8 items
+placement       pass
+grid            pass
+macros          pass
+power           pass
+ir              pass    2 items
+corners         pass
+parasitics      pass
+sdc             pass    23 items
+slack           fail    setup -58.4 ps at SS (185 endpoints), hold -13.1 ps at FF
+                        (58 endpoints, bank row registers to SRAM addresses)
+clocks          fail    port registers 80.6 ps from the mean at SS (3 of 868 over
+                        45.5 ps), clock pin slew 70.8 ps at TT (43 pins over 60)
+electrical      fail    162 pins over the 320 ps slew limit at SS, 15 scan_in ports
+                        unbuffered
+lvs             fail    486 shorts, VDD to VSS among them
+drc             fail    173 violations (M4 spacing and bends, V3 to V5 spacing)
+antenna         n/a     the kit has no antenna rules
+==============  ======  =============================================================
+
+The project's checks ran on the same database (``make routed-checks``):
+
+========================  =====================================================  ======
+Check                     r05 routed                                             Result
+========================  =====================================================  ======
+Floorplan, layers         every item, 58.6% utilization, no signal wire above    pass
+                          M7 or in the keep-out
+Bus plan                  every stage and segment budget met at SS with           fail
+                          extracted parasitics, 46 of 688 bank request flops
+                          just outside their regions
+Scan shift                48 of 48 chains, 20,034 flops                          pass
+Reset X check             6 of 6 control outputs known after reset                pass
+SLVT share                0.82% of 123,042 cells                                 pass
+Hot spot                  hottest window 64.1 um from the keep-out, a near tie     fail
+                          of bank windows (1.371 mW)
+========================  =====================================================  ======
+
+``scripts/clock_report.py`` with the extracted parasitics:
+
+======  ==========================  ======  ============  ===============
+Corner  Insertion min, mean, max    Skew    Port offset   Clock pin slew
+======  ==========================  ======  ============  ===============
+SS      366, 438, 524 ps            158 ps  84.1 ps       104.4 ps
+TT      271, 325, 391 ps            120 ps  63.9 ps       91.6 ps
+FF      215, 261, 317 ps            102 ps  53.7 ps       85.0 ps
+======  ==========================  ======  ============  ===============
+
+The routed clock is much worse than the placement estimate (port offset 53.7
+and slew 64.4 ps there), because the clock nets share the congested lower
+layers of a route that did not converge.
+
 Sources
 -------
 

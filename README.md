@@ -22,10 +22,13 @@ monitor keep-out (hatched). It is made by `scripts/dump_placement.py` and
 
 The tile is not signed off. The RTL is frozen, with the outline fixed at
 264.06 x 176.04 um (46,485 um2). Function, coverage and mutants pass. Run r05
-took the full design from synthesis through placement, clock tree and global
-route with no overflow. Its detailed route did not converge in the time of the
-run, so the routed database that sign-off reads was cut after two passes of
-the router and is not clean. Open items stand in `signoff/pending`.
+took the full design from synthesis through placement, clock tree, global
+route with no overflow, detailed route, fill and GDS, and a whole sign-off run
+read it. Its detailed route did not converge in the time of the run and was
+cut after two passes, so the layout is not clean: sign-off fails slack,
+clocks, electrical, LVS and DRC on it, and passes the rest that it has
+finished (see `runs/r05_full_pass.rst`). Open items stand in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,16 +42,18 @@ the router and is not clean. Open items stand in `signoff/pending`.
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
 | Synthesized cells | at most 150,000 (sign-off `size`) | 111,790 | r05 |
 | Outline and utilization | 3:2, 52% at freeze | 264.06 x 176.04 um, 56% placed | r05 |
-| Setup slack, SS | 0 ps | -17.7 ps placed, -18.4 ps after the tree, -39.4 ps at global route | r05 |
-| Hold slack, FF | 0 ps | -6.6 ps after the tree, -2.1 ps at global route | r05 |
-| Scan chains | at most 500 flops | 48 chains, longest 425 | r05, `make check-floorplan` |
-| SLVT share | at most 28% | 0.0% (8 cells) at placement | r05 |
-| Keep-out, pins, macros, layers | floorplan targets | pass, with macro pins on the M4 tracks | r05, `make check-floorplan` |
-| Port registers from the mean arrival, SS | 45 ps | 53.7 ps (r05), 38.7 ps (r06) after the tree | `scripts/clock_report.py` |
-| Clock pin slew, TT | 60 ps | 64.4 ps (r05), 61.2 ps (r06, ring clock) after the tree | `scripts/clock_report.py` |
-| Bus plan | stations in regions, stages, budgets | 51 of 52 items at placement, 46 bank request flops just outside | r05, `make bus-plan` |
-| Hot spot next to the keep-out | hottest 24 x 24 um window | fails, a near tie of bank windows | r05 placed, `make hot-spot` |
-| Routing, DRC, LVS, IR drop, power | sign-off | see `runs/r05_full_pass.rst` | r05 |
+| Setup slack, SS | 0 ps | -17.7 ps placed, -39.4 ps at global route, -58.4 ps routed (185 endpoints) | r05 |
+| Hold slack, FF | 0 ps | -2.1 ps at global route, -13.1 ps routed (58 endpoints) | r05 |
+| Scan chains | at most 500 flops | 48 chains, longest 425; shift simulation passes all 48 on the routed netlist | r05 |
+| SLVT share | at most 28% | 0.82% of 123,042 cells | r05 routed, `make vt-share` |
+| Keep-out, pins, macros, layers | floorplan targets | pass, no signal wire above M7 or in the keep-out | r05 routed, `make routed-floorplan` |
+| Port registers from the mean arrival | 45.5 ps | 80.6 ps at SS, 3 of 868 over | r05 routed, sign-off `clocks` |
+| Clock pin slew, TT | 60 ps | 70.8 ps, 43 of 20,038 pins over | r05 routed, sign-off `clocks` |
+| Bus plan | stations in regions, stages, budgets | every stage and budget met at SS; 46 of 688 bank request flops just outside their regions | r05 routed, `make routed-bus-plan` |
+| Hot spot next to the keep-out | within 24 um | 64.1 um, a near tie of bank windows | r05 routed, `make hot-spot` |
+| Static IR drop | at most 3% | pass | r05, sign-off `ir` |
+| DRC, LVS | clean | 173 DRC violations, 486 shorts | r05, sign-off `drc`, `lvs` |
+| Die area | 46,485 um2 at freeze | 46,485 um2, 58.6% utilization routed | r05 |
 
 ## Tools
 
