@@ -31,3 +31,7 @@ Records of the runs that decided something:
 - :doc:`r04_clock_tree`
 - :doc:`r05_full_pass`
 - :doc:`r06_port_registers`
+
+``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
+--record``. It holds the main figures of the whole sign-off run on r05, which
+later runs are compared with.

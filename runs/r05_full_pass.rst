@@ -145,6 +145,10 @@ ir              pass    2 items
 corners         pass
 parasitics      pass
 sdc             pass    23 items
+constrained     pass    19 items
+exceptions      pass    3 items, 14 exceptions over 2,348 endpoints
+goals           pass    join steps per ready lane cycle 1.0, reads per lane cycle
+                        0.949
 slack           fail    setup -58.4 ps at SS (185 endpoints), hold -13.1 ps at FF
                         (58 endpoints, bank row registers to SRAM addresses)
 clocks          fail    port registers 80.6 ps from the mean at SS (3 of 868 over
@@ -153,8 +157,17 @@ electrical      fail    162 pins over the 320 ps slew limit at SS, 15 scan_in po
                         unbuffered
 lvs             fail    486 shorts, VDD to VSS among them
 drc             fail    173 violations (M4 spacing and bends, V3 to V5 spacing)
+routing         fail    about 9,300 LEF rule violations, 3,879 of them end-of-line
+                        keep-out on M2
 antenna         n/a     the kit has no antenna rules
 ==============  ======  =============================================================
+
+The verdict was SIGNOFF FAIL: 22 checks passed, and routing, drc, lvs,
+slack, clocks and electrical failed. The run took 51 minutes at ``-j 10``
+and wrote its 27 main figures to ``runs/signoff.csv`` (among them power
+104.1 mW, cell area 18,138 um2, die area 46,485 um2). The rtl check read the
+current RTL, with ``flight_slot`` packed, and proved the r05 netlist equal to
+it.
 
 The project's checks ran on the same database (``make routed-checks``):
 

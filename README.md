@@ -25,9 +25,9 @@ The tile is not signed off. The RTL is frozen, with the outline fixed at
 took the full design from synthesis through placement, clock tree, global
 route with no overflow, detailed route, fill and GDS, and a whole sign-off run
 read it. Its detailed route did not converge in the time of the run and was
-cut after two passes, so the layout is not clean: sign-off fails slack,
-clocks, electrical, LVS and DRC on it, and passes the rest that it has
-finished (see `runs/r05_full_pass.rst`). Open items stand in
+cut after two passes, so the layout is not clean: sign-off gives SIGNOFF
+FAIL, with routing, DRC, LVS, slack, clocks and electrical failing and the
+other 22 checks passing (see `runs/r05_full_pass.rst`). Open items stand in
 `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -52,7 +52,7 @@ finished (see `runs/r05_full_pass.rst`). Open items stand in
 | Bus plan | stations in regions, stages, budgets | every stage and budget met at SS; 46 of 688 bank request flops just outside their regions | r05 routed, `make routed-bus-plan` |
 | Hot spot next to the keep-out | within 24 um | 64.1 um, a near tie of bank windows | r05 routed, `make hot-spot` |
 | Static IR drop | at most 3% | pass | r05, sign-off `ir` |
-| DRC, LVS | clean | 173 DRC violations, 486 shorts | r05, sign-off `drc`, `lvs` |
+| Routing, DRC, LVS | clean | about 9,300 LEF rule violations, 173 DRC violations, 486 shorts | r05, sign-off `routing`, `drc`, `lvs` |
 | Die area | 46,485 um2 at freeze | 46,485 um2, 58.6% utilization routed | r05 |
 
 ## Tools
