@@ -283,8 +283,8 @@ give less than 10 um of clearance.
 
 The RTL is frozen, and with it the outline. The frozen netlist gives the
 outline above at 52% utilization, 264.06 x 176.04 um, or 46,485 um2 of die
-area, which is now a fixed goal. The outline script still derives it from the
-synthesized area, and ``scripts/check_floorplan.py`` fails any database whose
+area, which is now a fixed goal. ``flow/config.mk`` fixes it
+(``TILE_OUTLINE``), and ``scripts/check_floorplan.py`` fails any database whose
 outline differs. After freeze, an RTL change needs a reason from a report, a
 review finding or a failing test. One has followed so far: the B feeder's
 two-stage ``flight_slot`` array is packed, because Yosys merged the unpacked

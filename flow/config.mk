@@ -38,7 +38,8 @@ export ABC_AREA = 0
 export TILE_UTILIZATION = 52
 export TILE_UTILIZATION_LIMIT = 65
 export TILE_ASPECT = 1.5
-export TILE_OUTLINE ?=
+# Outline fixed at RTL freeze, the one that 52% gives on the frozen netlist
+export TILE_OUTLINE ?= 264.06 176.04
 export TILE_CORE_MARGIN = 1.08
 export TILE_KEEPOUT = 24 0.60 0.40
 export TILE_BANK_CLEARANCE = 10
