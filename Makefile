@@ -23,6 +23,14 @@ HOLD_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 
+# One free site on each side of every cell at detailed placement, kept by
+# every later legalization. r05's detailed route left 10,606 violations after
+# two passes, 62% of them on M2 (end-of-line keep-out, spacing, shorts), and
+# half of them among the delivery buffer's and reorder buffer's AO22 and AO221
+# read multiplexers between the two bank rows, where the cells stand at about
+# 1.4 times the tile's median pin density while global route saw no overflow.
+PAD_SETTINGS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1
+
 # Stage inputs
 VERILOG_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 SYNTH_INPUTS = $(VERILOG_FILES) constraints/spt_tile_func.sdc flow/config.mk
@@ -64,7 +72,7 @@ floorplan: synth
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan DONT_USE_CELLS='$(DONT_USE)',2_floorplan.odb,$(DONT_USE))
 
 place: floorplan
-	$(call run_stage,place,$(PLACE_INPUTS),do-place DONT_USE_CELLS='$(DONT_USE)',3_place.odb,$(DONT_USE))
+	$(call run_stage,place,$(PLACE_INPUTS),do-place DONT_USE_CELLS='$(DONT_USE)' $(PAD_SETTINGS),3_place.odb,$(DONT_USE) $(PAD_SETTINGS))
 
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk

@@ -3,18 +3,26 @@
 # Clock tree
 # The flow's own repair after the tree is skipped, because the port budgets
 # count from the built tree's mean arrival, so the SDC is sourced again first.
+# Clock wires are buffered every 35 um (r06 at 50 um: ring clock pin slew
+# 61.2 ps at TT on placement estimates, r05 routed 70.8 ps, against 60 ps).
+# Repair aims 15 ps above zero setup slack, since r05 lost 21 ps from the tree
+# to global route and another 19 ps to extraction.
 CTS_SETTINGS = \
 	SKIP_CTS_REPAIR_TIMING=1 \
 	CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
 	CTS_CLUSTER_SIZE=20 \
 	CTS_CLUSTER_DIAMETER=30 \
-	TILE_CLOCK_WIRE_LENGTH=50 \
+	TILE_CLOCK_WIRE_LENGTH=35 \
+	SETUP_SLACK_MARGIN=15 \
+	$(PAD_SETTINGS) \
 	PRE_CTS_TCL=$(ROOT)/flow/cts_prepare.tcl \
 	POST_CTS_TCL=$(ROOT)/flow/cts_repair.tcl
-CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl constraints/spt_tile_func.sdc
+CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl constraints/spt_tile_func.sdc
 
 # Routing
 ROUTE_SETTINGS = \
+	SETUP_SLACK_MARGIN=15 \
+	$(PAD_SETTINGS) \
 	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_layers.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_report.tcl \
 	MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
@@ -26,7 +34,7 @@ ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/route_layers.tcl flow/route_rep
 # as 5_route.odb too, which the final stage reads. A route run with unchanged
 # inputs keeps its stamp but restores 5_route.odb, so the ECO result is copied
 # back whenever the two differ.
-ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/eco.tcl constraints/spt_tile_func.sdc
+ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/eco.tcl flow/port_buffers.tcl constraints/spt_tile_func.sdc
 
 # Final
 # The platform has no metal fill rules, so the project gives its own: one wire
@@ -47,7 +55,7 @@ route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),do-route DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
 
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco DONT_USE_CELLS='$(HOLD_DONT_USE)',5_4_eco.odb,$(HOLD_DONT_USE))
+	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco DONT_USE_CELLS='$(HOLD_DONT_USE)' $(PAD_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(PAD_SETTINGS))
 	@cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 final: eco

@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 # Buffer long clock wires
 # Sink clustering can leave a leaf that spans half the tile (clk_ring has 100
 # sinks from x 30 to 260 um), and the tree's own repair leaves 165 ps of slew
-# there. A shorter limit keeps every clock pin near 60 ps at TT.
+# there. A shorter limit keeps every clock pin near 60 ps at TT; at 50 um,
+# r06's ring clock still read 61.2 ps, so the limit is now 35 um.
 repair_clock_nets -max_wire_length $::env(TILE_CLOCK_WIRE_LENGTH)
 
 # Follow a clock net down through tree buffers, stopping at clock gates, and
@@ -243,6 +244,10 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Buffer the ports that repair left without one
+source [file join $::env(TILE_FLOW) port_buffers.tcl]
+puts "Port buffers: [tile_buffer_ports] ports buffered"
 
 # Legalize the new cells
 detailed_placement

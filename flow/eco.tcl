@@ -133,7 +133,12 @@ read_parasitics $before_spef
 constrain
 set before_slack [report_slack $corners "Before the ECO" $report]
 
-set failing 0
+source [file join $::env(TILE_FLOW) port_buffers.tcl]
+set unbuffered [tile_buffer_ports 0]
+set line "Before the ECO: $unbuffered ports without a buffer"
+puts $line
+puts $report $line
+set failing [expr {$unbuffered > 0}]
 dict for {corner slack} $before_slack {
   lassign $slack setup hold
   if {$setup < 0 || $hold < 0} {
@@ -142,7 +147,7 @@ dict for {corner slack} $before_slack {
 }
 
 if {!$failing} {
-  set line "ECO: no setup or hold violation, database written unchanged"
+  set line "ECO: no setup or hold violation and no unbuffered port, database written unchanged"
   puts $line
   puts $report $line
   report_slack $corners "After the ECO" $report
@@ -159,6 +164,7 @@ if {!$failing} {
   global_route -start_incremental
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing_helper -hold
+  puts "ECO: [tile_buffer_ports] ports buffered"
   set after [snapshot $block]
 
   # Sort the changed cells and collect their nets
