@@ -20,8 +20,12 @@ CTS_SETTINGS = \
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl constraints/spt_tile_func.sdc
 
 # Routing
+# Design repair after global route keeps 20% below the slew limit, since r05's
+# extracted database had 162 pins over the 320 ps limit at SS (worst 366.5 ps
+# on a broadcast feedthrough buffer).
 ROUTE_SETTINGS = \
 	SETUP_SLACK_MARGIN=15 \
+	SLEW_MARGIN=20 \
 	$(PAD_SETTINGS) \
 	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_layers.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_report.tcl \

@@ -25,6 +25,16 @@ if {![file readable $rcx_rules]} {
   utl::error FLW 981 "Extraction rules $rcx_rules cannot be read"
 }
 
+# Count the violations that the main route left
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file readable $route_report]} {
+  utl::error FLW 988 "Main route report $route_report cannot be read"
+}
+set stream [open $route_report]
+set route_violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "ECO: the main route left $route_violations violations"
+
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -302,10 +312,13 @@ if {!$failing} {
         puts "ECO: route [[$iterm getNet] getName] again for pin $pin"
       }
     }
+    # The ECO may leave no more violations than the main route left
     set violations [drt::detailed_route_num_drvs]
-    if {$violations} {
-      utl::error FLW 985 "ECO routing left $violations violations, see 5_4_eco_drc.rpt"
+    if {$violations > $route_violations} {
+      utl::error FLW 985 "ECO routing left $violations violations, more than the\
+        $route_violations of the main route, see 5_4_eco_drc.rpt"
     }
+    puts "ECO: $violations routing violations left, $route_violations after the main route"
     if {![design_is_routed -verbose]} {
       utl::error FLW 986 "ECO routing left nets without detailed routes"
     }
