@@ -3,8 +3,6 @@
 # Clock tree
 # The flow's own repair after the tree is skipped, because the port budgets
 # count from the built tree's mean arrival, so the SDC is sourced again first.
-# Clock wires are buffered every 35 um (r06 at 50 um: ring clock pin slew
-# 61.2 ps at TT on placement estimates, r05 routed 70.8 ps, against 60 ps).
 # Repair aims 15 ps above zero setup slack, since r05 lost 21 ps from the tree
 # to global route and another 19 ps to extraction.
 CTS_SETTINGS = \
@@ -12,7 +10,7 @@ CTS_SETTINGS = \
 	CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
 	CTS_CLUSTER_SIZE=20 \
 	CTS_CLUSTER_DIAMETER=30 \
-	TILE_CLOCK_WIRE_LENGTH=35 \
+	TILE_CLOCK_WIRE_LENGTH=50 \
 	SETUP_SLACK_MARGIN=15 \
 	$(PAD_SETTINGS) \
 	PRE_CTS_TCL=$(ROOT)/flow/cts_prepare.tcl \

@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 # Buffer long clock wires
 # Sink clustering can leave a leaf that spans half the tile (clk_ring has 100
 # sinks from x 30 to 260 um), and the tree's own repair leaves 165 ps of slew
-# there. A shorter limit keeps every clock pin near 60 ps at TT; at 50 um,
-# r06's ring clock still read 61.2 ps, so the limit is now 35 um.
+# there. A shorter limit keeps every clock pin near 60 ps at TT. A limit of
+# 35 um added 225 buffers, raised the mean arrival from 449 to 565 ps and cost
+# the clock gate enables 40 ps of setup in r07, so it stays at 50 um.
 repair_clock_nets -max_wire_length $::env(TILE_CLOCK_WIRE_LENGTH)
 
 # Follow a clock net down through tree buffers, stopping at clock gates, and
@@ -67,6 +68,31 @@ proc buffer_pins {inst} {
 # (64.4 ps at TT in r05 with double). The linear macros have a register within
 # 5 um, so their nets keep the default rule.
 create_ndr -name sram_clock -width *3 -spacing *3
+
+# Widen the ring clock tree
+# The ring clock's 100 sinks span the tile, and its worst pin slew read
+# 61.2 ps at TT on r06's estimate and 70.8 ps routed on r05, against 60 ps.
+# Its tree nets get the triple-width rule too.
+set ring_nets [list [[$block findBTerm clk_ring] getNet]]
+set widened 0
+while {[llength $ring_nets]} {
+  set net [lindex $ring_nets 0]
+  set ring_nets [lrange $ring_nets 1 end]
+  if {$widened} {
+    assign_ndr -ndr sram_clock -net [$net getName]
+  }
+  incr widened
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [dict get [buffer_pins $inst] output]
+      if {[$output getNet] ne "NULL"} {
+        lappend ring_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "Ring clock: [expr {$widened - 1}] tree nets widened"
 set trees [dict create]
 set index 0
 foreach entry $::tile_sram_clocks {
@@ -226,15 +252,17 @@ repair_timing_helper -hold
 # repair_timing -hold stops on a few scan inputs whose driver also feeds
 # logic with little setup slack (RSZ-0064, 6.3 ps short at
 # u_spad/gen_bank[5].u_bank/tag_lane[2] in r05). Each such pin gets a delay
-# cell of its own, for up to three rounds.
-for {set round 0} {$round < 3} {incr round} {
+# cell of its own, for up to six rounds. HB1xp67 alone left one scan input at
+# -73 ps after three rounds in r07, so the later rounds use HB4xp67.
+set mending_cells {HB1xp67 HB1xp67 HB4xp67 HB4xp67 HB4xp67 HB4xp67}
+for {set round 0} {$round < [llength $mending_cells]} {incr round} {
   set mended 0
   foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $::env(HOLD_SLACK_MARGIN)] {
     set pin [get_property $path endpoint]
     if {![string match */SI [get_full_name $pin]]} {
       continue
     }
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+    insert_buffer -buffer_cell [lindex $mending_cells $round]_ASAP7_75t_L -load_pins [list $pin] \
       -buffer_name scan_hold_${round}_$mended -net_name scan_hold_${round}_$mended
     incr mended
   }
