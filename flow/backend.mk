@@ -29,7 +29,13 @@ ROUTE_SETTINGS = \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_report.tcl \
 	MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
 	MAX_REPAIR_ANTENNAS_ITER_DRT=5
-ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/route_layers.tcl flow/route_report.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/route_layers.tcl flow/route_report.tcl
+ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
+
+# Detailed route and the ECO run at 8 threads whatever NUM_CORES says, because
+# the router's memory grows with the thread count. In r07, 12 threads held
+# 47 GB a fifth of the way through the first pass, all the machine has.
+ROUTE_CORES = 8
 
 # Timing ECO on the routed database
 # The stage reads ORFS's routed copy, 5_3_fillcell.odb, and writes its result
@@ -48,16 +54,19 @@ FINAL_SETTINGS = \
 	POST_FINAL_REPORT_TCL=$(ROOT)/flow/final_timing.tcl
 FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/final_fill.json flow/final_layers.tcl flow/final_timing.tcl
 
-.PHONY: cts route eco final signoff
+.PHONY: cts grt route eco final signoff
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),do-cts DONT_USE_CELLS='$(HOLD_DONT_USE)' $(CTS_SETTINGS),4_cts.odb,$(HOLD_DONT_USE) $(CTS_SETTINGS))
 
-route: cts
-	$(call run_stage,route,$(ROUTE_INPUTS),do-route DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),do-5_1_grt DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_1_grt.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
 
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco DONT_USE_CELLS='$(HOLD_DONT_USE)' $(PAD_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(PAD_SETTINGS))
+	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(PAD_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(PAD_SETTINGS))
 	@cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 final: eco
