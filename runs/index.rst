@@ -21,7 +21,22 @@ r05     6        cts    -18.4       -0.037    n/a        -6.6   n/a       not ro
 r05     6        grt    -39.4       -0.074    2          -2.1   0         not routed  n/a
 r06     6        place  -6.8        -0.023    n/a        n/a    n/a       not routed  n/a
 r06     6        cts    -18.6       n/a       n/a        -31.1  n/a       not routed  n/a
+r07     6        place  -7.5        -0.028    6          n/a    0.193     not routed  n/a, 54.9%
+r07     6        cts    -33.4       n/a       n/a        +4.1   n/a       not routed  n/a
+r07     6        grt    -96.7       n/a       n/a        +2.1   0         not routed  n/a
+r07     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
+r08     6        place  -47.8       -7.98     n/a        n/a    n/a       not routed  n/a, 56.5%
+r09     6        place  -7.5        -0.028    6          n/a    0.193     not routed  n/a, 54.9%
+r09     6        cts    -33.4       n/a       n/a        +4.1   n/a       not routed  n/a
+r09     6        grt    -96.7       n/a       n/a        +2.1   0         not routed  n/a
+r09     6        route  n/a         n/a       n/a        n/a    n/a       DRTPLACE    n/a
+r10     6        cts    -56.6       n/a       n/a        -5.7   n/a       not routed  n/a
+r10     6        grt    -116.8      n/a       814        -49.9  n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
+
+r07 and r09 ran the same commit; r09 repeated r07's figures through global
+route after r07's machine was shut down. r10's hold at global route is the
+figure before hold repair, during which r10 was stopped.
 
 Records of the runs that decided something:
 
@@ -31,6 +46,8 @@ Records of the runs that decided something:
 - :doc:`r04_clock_tree`
 - :doc:`r05_full_pass`
 - :doc:`r06_port_registers`
+- :doc:`r07_route_memory` (r07 and r09)
+- :doc:`r08_write_staging` (r08 and r10)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r05, which

@@ -27,23 +27,30 @@ route with no overflow, detailed route, fill and GDS, and a whole sign-off run
 read it. Its detailed route did not converge in the time of the run and was
 cut after two passes, so the layout is not clean: sign-off gives SIGNOFF
 FAIL, with routing, DRC, LVS, slack, clocks and electrical failing and the
-other 22 checks passing (see `runs/r05_full_pass.rst`). Open items stand in
-`signoff/pending`.
+other 22 checks passing (see `runs/r05_full_pass.rst`). Runs r07 and r09
+reserve more of M2 and M3 at global route and buffer every port: global route
+has no overflow and 40% less demand on M2, and hold is met after the tree and
+at global route, but setup misses by 96.7 ps at global route at the input
+queue's clock gate, and detailed route at 8 threads needs more memory than the
+machine has (see `runs/r07_route_memory.rst`). No run since r05 has reached a
+GDS. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench, 12 runs | all pass | pass | `make bench` |
 | Join steps per ready lane cycle | at least 1.0 | 1.0 (15137 / 15137) | bench `workload` |
 | Gather reads per lane cycle | at least 0.75 | 0.949 (11332 in 1991 cycles, 6 lanes) | bench `workload` |
-| Scatter writes per lane cycle | 0.75, reported | 0.615 (7345 in 1992 cycles), open | bench `workload` |
+| Scatter writes per lane cycle | 0.75, reported | 0.615 (7345 in 1992 cycles), open; a two-row staging reached 0.944 but cost timing (r10) | bench `workload` |
 | Update rate per lane cycle | reported | 0.511 (6104 in 1991 cycles) | bench `workload` |
 | Inner product, steps per cycle | reported | 3.64 (15137 steps in 4158 cycles) | bench `workload` |
 | Coverage, lines and branches | at least 90% | 99.86% of lines | `make bench` |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
-| Synthesized cells | at most 150,000 (sign-off `size`) | 111,790 | r05 |
-| Outline and utilization | 3:2, 52% at freeze | 264.06 x 176.04 um, 56% placed | r05 |
-| Setup slack, SS | 0 ps | -17.7 ps placed, -39.4 ps at global route, -58.4 ps routed (185 endpoints) | r05 |
-| Hold slack, FF | 0 ps | -2.1 ps at global route, -13.1 ps routed (58 endpoints) | r05 |
+| Synthesized cells | at most 150,000 (sign-off `size`) | 111,815 | r09 |
+| Outline and utilization | 3:2, 52% at freeze | 264.06 x 176.04 um, 54.9% placed | r09 |
+| Setup slack, SS | 0 ps | -7.5 ps placed, -33.4 ps after the tree, -96.7 ps at global route | r09 |
+| Setup slack, SS, routed | 0 ps | -58.4 ps (185 endpoints) | r05 |
+| Hold slack, FF | 0 ps | +4.1 ps after the tree, +2.1 ps at global route | r09 |
+| Hold slack, FF, routed | 0 ps | -13.1 ps (58 endpoints) | r05 |
 | Scan chains | at most 500 flops | 48 chains, longest 425; shift simulation passes all 48 on the routed netlist | r05 |
 | SLVT share | at most 28% | 0.82% of 123,042 cells | r05 routed, `make vt-share` |
 | Keep-out, pins, macros, layers | floorplan targets | pass, no signal wire above M7 or in the keep-out | r05 routed, `make routed-floorplan` |
