@@ -65,6 +65,23 @@ With 50 um (r07, r09):
    After the tree, slow corner: setup -33.4 ps, hold 8.1 ps
    After the tree, fast corner: setup 173.2 ps, hold 4.1 ps
 
+``scripts/clock_report.py`` on r09's tree database, placement estimate:
+
+.. code-block:: text
+
+   corner clock     registers  min ps mean ps  max ps skew ps port regs port off ps slew ps         SRAM ps
+   SS     clk_core      19938   385.0   456.2   542.5   157.4       868        43.4    50.1     372.0-451.3
+   SS     clk_ring        100   206.3   244.3   321.1   114.8        60        70.3    46.9               -
+   TT     clk_core      19938   282.4   337.1   400.9   118.5       868        31.7    40.4     276.5-340.9
+   TT     clk_ring        100   150.9   179.3   234.6    83.7        60        51.7    35.0               -
+   FF     clk_core      19938   224.2   269.3   320.2    96.1       868        25.4    38.7     222.0-278.5
+
+The core clock's port registers lie within 43.4 ps of their mean arrival at
+SS, under the 45.5 ps limit (5% of the period), and the worst clock pin slew
+at TT is 40.4 ps (64.4 ps in r05, 51.6 ps in r06), now that the ring clock nets
+are wide too. The ring's port registers lie within 70.3 ps, against 500 ps for
+its 10 ns period.
+
 Hold at the fast corner is met after the tree for the first time (-6.6 ps in
 r05, -31.1 ps in r06): the scan input that repair could not reach took one
 delay cell in each of three rounds. The setup miss lies at the input queue's
