@@ -4,7 +4,8 @@ Models of the indirect path
 The banked scratchpad reorders gathers and updates around bank conflicts, and
 the NoC link layer keeps its credits, framing and tag generation across resets.
 Both protocols are checked with two small Murphi models. A Python cycle model of the reservation loop sets the depth of the A
-FIFOs and of the delivery buffer. All three live in ``model/`` and run with
+FIFOs and of the delivery buffer, and a SymbiYosys proof covers the input
+queue of the banked scratchpad. All four live in ``model/`` and run with
 ``make model``.
 
 Message model
@@ -209,6 +210,21 @@ Lanes  Reads  Updates  Reads with load
 An update holds its bank for two cycles, so updates reach about 0.47 of the
 lane count at 8 lanes. A newly loaded vector that waits one cycle before it
 competes drops reads to 0.62, so the IROB must not add that bubble.
+
+Input queue proof
+-----------------
+
+``model/queue_check.sv`` proves by induction (SymbiYosys, ``model/queue.sby``)
+that ``spt_spad_queue`` behaves as a plain queue of two vectors. Its reference
+holds the kept vectors in order, offers them ahead of the arriving one and
+keeps what the IROB leaves. The check compares the count, the flags, the
+candidates and their data, and the data of every held entry, at a width of 4
+bits, with the storage clocked through the ICG stand-in of
+``scripts/kit_standins.v``. The inputs are held to what the banked scratchpad
+drives: no push while the queue is full, and no more vectors taken than are
+offered. Without the first of these the proof fails, and so it does when the
+queue writes an arriving vector into its head entry instead of its tail entry.
+``make model`` runs it in about a second.
 
 Rules from the models
 ---------------------

@@ -240,6 +240,17 @@ Clock gates are ``ICGx1`` cells behind ``spt_clock_gate`` with the test enable o
 ``scan_en``. They gate the FIFO storage, the multiplier pipeline, the IROB slots,
 the delivery buffer and the configuration registers.
 
+A gate sees its clock before the flops that it feeds, so its enable loses that
+time, and an enable must come from early signals. The input queue writes every
+vector that the banked scratchpad takes into its free tail entry, also one that
+the IROB loads directly at the same edge, and counts only a vector that stays.
+Its gate enables then depend on the push and the write pointer alone, and the
+IROB's load decision reaches only the count. A push never meets a full queue,
+so the tail entry never holds a vector. Before this, the enable of
+``u_spad/u_queue/gen_entry[0].u_gate/u_icg/ENA`` waited for the load decision,
+and it was the worst setup endpoint of r04 and r05 (-39.4 ps at global route
+in r05).
+
 Full scan uses 48 chains of at most 500 flops, stitched by location, chain 0 in
 the ring domain and chains 1 to 47 in the core domain, so no lockup latch is
 needed. The plan had 32 chains for an estimate of about 16,000 flops. The tile
@@ -291,6 +302,16 @@ two-stage ``flight_slot`` array is packed, because Yosys merged the unpacked
 array into one memory word, its second stage lost its RTL name, and
 sign-off's rtl check failed on r05's placed database. The function is the
 same, and the cell count moves by 11.
+
+A second change takes the IROB's load decision off the input queue's clock
+gate enables (see `Clocks, resets and test`_), because that enable was the
+worst setup endpoint of r05 at placement, after the tree and at global route,
+and of r09 at global route (-96.7 ps, against -32.9 ps for the next endpoint).
+A proof by induction (see :doc:`models`) shows that the queue still behaves as
+a plain queue of two vectors, given that no push meets a full queue, and the
+queue as frozen passes the same proof. The synthesis of the queue alone at its
+width of 298 bits gives 1,226 cells against 1,230. No layout run has used this
+change yet.
 
 The linear macros sit on a 2.16 um step in y, within 1.08 um of the vertical
 centre, because their M4 pins meet the M4 tracks only when the macro origin is

@@ -5,6 +5,7 @@ CC ?= cc
 CFLAGS ?= -O2 -mcx16
 THREADS ?= 2
 PYTHON ?= python3
+SBY ?= sby
 BUILD ?= ../build/model
 LIMIT ?= 300
 
@@ -85,10 +86,10 @@ fault_age_SETTINGS := AGE_BY_SLOT=true
 fault_age_EXPECT := bank grants out of program order
 
 .SECONDEXPANSION:
-.PHONY: model model-faults rates
+.PHONY: model model-faults rates queue
 .PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.bin
 
-model: $(RUNS:%=$(BUILD)/%.log) rates
+model: $(RUNS:%=$(BUILD)/%.log) rates queue
 
 model-faults: $(FAULTS:%=$(BUILD)/%.log)
 
@@ -128,3 +129,9 @@ $(FAULTS:%=$(BUILD)/%.log): $(BUILD)/%.log: $(BUILD)/%.bin
 
 rates: | $(BUILD)
 	$(PYTHON) indirect_loop.py | tee $(BUILD)/rates.log
+
+# Prove the input queue against a reference queue
+queue: | $(BUILD)
+	@echo "proving the input queue"
+	$(SBY) -f -d $(BUILD)/queue queue.sby > $(BUILD)/queue.log || { tail -20 $(BUILD)/queue.log; exit 1; }
+	@grep "DONE" $(BUILD)/queue.log

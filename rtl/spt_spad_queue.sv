@@ -34,9 +34,12 @@ module spt_spad_queue #(
   assign keep_push = push & (consumed <= count);
   assign popped = (consumed > count) ? count : consumed;
 
+  // Write every arriving vector into the free tail entry, also one that the IROB takes at this
+  // edge, and count only the kept one. This keeps the IROB's late load decision off the gate
+  // enables. A push never meets a full queue, so the tail entry holds nothing.
   always_comb begin
     store = '0;
-    store[head ^ count[0]] = keep_push;
+    store[head ^ count[0]] = push;
   end
 
   always_ff @(posedge clk) begin
@@ -67,5 +70,8 @@ module spt_spad_queue #(
 
     assign storage[i] = vector;
   end
+
+  // Check that a push finds a free tail entry
+  assert property (@(posedge clk) disable iff (rst) !(push && full));
 
 endmodule

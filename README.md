@@ -12,7 +12,8 @@ configures the tile. The tile is implemented flat in ASAP7 at 909 ps
 
 ![Placed tile](doc/images/placement.png)
 
-The picture shows the cells of the routed r05 database on the 264 x 176 um outline: banks
+The picture shows the cells of r09's database after global route on the
+264 x 176 um outline: banks
 (grey, north and south rows), linear macros (grey, west), NoC port (orange),
 stream engine (green), lanes (blue), banked scratchpad logic (red) and the
 monitor keep-out (hatched). It is made by `scripts/dump_placement.py` and
@@ -34,6 +35,12 @@ at global route, but setup misses by 96.7 ps at global route at the input
 queue's clock gate, and detailed route at 8 threads needs more memory than the
 machine has (see `runs/r07_route_memory.rst`). No run since r05 has reached a
 GDS. Open items stand in `signoff/pending`.
+
+The RTL here differs from the netlist of r07 and r09 in one change made for
+the next layout run, which no layout run has used yet: the input queue's clock
+gate enables no longer wait for the IROB's load decision, the worst setup
+endpoint of r09 at global route. The bench figures below are those of this
+RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,8 +73,8 @@ GDS. Open items stand in `signoff/pending`.
 
 The project needs the tools that this machine provides: Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
-platform, Verilator, Icarus Verilog, rumur (Debian package `rumur`, for
-`make model` only), KLayout's Python module (`$PYTHON_EXE`) and the sign-off
+platform, Verilator, Icarus Verilog, rumur (Debian package `rumur`) and
+SymbiYosys with Yices (both for `make model` only), KLayout's Python module (`$PYTHON_EXE`) and the sign-off
 command `signoff`, which judges every result.
 
 ## Use
@@ -84,7 +91,7 @@ command `signoff`, which judges every result.
 | `make routed-checks` | the project checks alone: floorplan and layers, bus plan, clock tree, scan shift, reset X, SLVT share, hot spot |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
 | `make activity` | the workload's switching activity for the hot-spot map |
-| `make model` | the Murphi models and the reservation-loop model (outside CI) |
+| `make model` | the Murphi models, the reservation-loop model and the input queue proof (outside CI) |
 | `make ci` | what continuous integration runs (`.ci/run`) |
 
 The build folder is `build/`, which may be a link to a cache folder. Each
@@ -95,6 +102,6 @@ stage runs again only when the content of its inputs changes.
 - `doc/specification.rst`: structure, clocking, floorplan and budgets
 - `doc/interface.rst`: ports, packets, registers and ordering rules
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/models.rst`: the Murphi and reservation-loop models
+- `doc/models.rst`: the Murphi and reservation-loop models and the input queue proof
 - `doc/bus_plan.rst`: the long buses, their stations and budgets
 - `runs/`: the record of flow runs
