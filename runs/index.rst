@@ -29,14 +29,15 @@ r08     6        place  -47.8       -7.98     n/a        n/a    n/a       not ro
 r09     6        place  -7.5        -0.028    6          n/a    0.193     not routed  n/a, 54.9%
 r09     6        cts    -33.4       n/a       n/a        +4.1   n/a       not routed  n/a
 r09     6        grt    -96.7       n/a       n/a        +2.1   0         not routed  n/a
-r09     6        route  n/a         n/a       n/a        n/a    n/a       DRTPLACE    n/a
+r09     6        route  n/a         n/a       n/a        n/a    n/a       39,188 (1)  n/a
 r10     6        cts    -56.6       n/a       n/a        -5.7   n/a       not routed  n/a
 r10     6        grt    -116.8      n/a       814        -49.9  n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
 route after r07's machine was shut down. r10's hold at global route is the
-figure before hold repair, during which r10 was stopped.
+figure before hold repair, during which r10 was stopped. (1) router violations
+after the first pass of detailed route; r09 was stopped there.
 
 Records of the runs that decided something:
 

@@ -146,5 +146,31 @@ added during the pass, since 1 GB of swap was left.
    Completing 70% with 14397 violations.
        elapsed time = 01:12:27, memory = 44454.62 (MB).
 
-The router's memory, not its violations, now limits the route: 8 threads
-need about 58 GB, more than the machine has, and swapping slows each pass.
+The first pass ended after 2 hours 26 minutes with 39,188 violations, 23%
+fewer than r05's 50,662 after the same pass, at a peak of 46.7 GB resident:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    573      0    482      0     69      0     17      0
+   EOL                  0   1504      0    214      0    311      0     33      0      9      0      4
+   Metal Spacing      288    729      0   1828      0   1022      0    321      0     47      0     30
+   Recheck             29   7366      0   4877      0   1485      0    417      0    116      0     13
+   Rect Only            0     47      0     19      0    141      0     66      0      0      0      0
+   Short                0   1530     58    551     34    896     56    403     24    186      9      7
+   eolKeepOut           0  10909      0    805      0   1429      0    177      0     45      0     12
+   [INFO DRT-0267] cpu time = 17:49:11, elapsed time = 02:25:42, memory = 45117.60 (MB), peak = 46723.20 (MB)
+
+M2 still holds 56% of the violations (62% in r05), most of them end-of-line
+keep-out, although global route gave it 40% less demand. The routed wire
+length is 1,022,147 um (M2 134,000 um, M3 266,000 um).
+
+r09 was stopped at the start of the second pass. By then the RTL had changed
+(the input queue's clock gate enables, see the specification), so the route
+could not have given a sign-off run of the current RTL, and the machine went
+to the next run, r11, on the new RTL.
+
+The router's memory, not only its violations, now limits the route: 8 threads
+need about 58 GB, more than the machine's 48 GB, and swapping made the first
+pass about twice as long as r05's (77 minutes). The next route needs fewer
+threads or less memory per thread, and fewer M2 end-of-line conflicts.

@@ -33,7 +33,8 @@ reserve more of M2 and M3 at global route and buffer every port: global route
 has no overflow and 40% less demand on M2, and hold is met after the tree and
 at global route, but setup misses by 96.7 ps at global route at the input
 queue's clock gate, and detailed route at 8 threads needs more memory than the
-machine has (see `runs/r07_route_memory.rst`). No run since r05 has reached a
+machine has: r09's first pass swapped and ended after 2 h 26 min with 39,188
+violations, 56% of them on M2 (see `runs/r07_route_memory.rst`). No run since r05 has reached a
 GDS. Open items stand in `signoff/pending`.
 
 The RTL here differs from the netlist of r07 and r09 in one change made for
