@@ -310,8 +310,8 @@ and of r09 at global route (-96.7 ps, against -32.9 ps for the next endpoint).
 A proof by induction (see :doc:`models`) shows that the queue still behaves as
 a plain queue of two vectors, given that no push meets a full queue, and the
 queue as frozen passes the same proof. The synthesis of the queue alone at its
-width of 298 bits gives 1,226 cells against 1,230. No layout run has used this
-change yet.
+width of 298 bits gives 1,226 cells against 1,230. r11 took it to global
+route, where setup at SS is met (+0.4 ps).
 
 The linear macros sit on a 2.16 um step in y, within 1.08 um of the vertical
 centre, because their M4 pins meet the M4 tracks only when the macro origin is

@@ -32,6 +32,9 @@ r09     6        grt    -96.7       n/a       n/a        +2.1   0         not ro
 r09     6        route  n/a         n/a       n/a        n/a    n/a       39,188 (1)  n/a
 r10     6        cts    -56.6       n/a       n/a        -5.7   n/a       not routed  n/a
 r10     6        grt    -116.8      n/a       814        -49.9  n/a       not routed  n/a
+r11     6        place  -15.0       -0.910    n/a        n/a    n/a       not routed  n/a
+r11     6        cts    +12.3       n/a       n/a        -0.6   n/a       not routed  n/a
+r11     6        grt    +0.4        n/a       n/a        -2.0   0         not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -49,6 +52,7 @@ Records of the runs that decided something:
 - :doc:`r06_port_registers`
 - :doc:`r07_route_memory` (r07 and r09)
 - :doc:`r08_write_staging` (r08 and r10)
+- :doc:`r11_queue_gate`
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r05, which

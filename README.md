@@ -37,11 +37,11 @@ machine has: r09's first pass swapped and ended after 2 h 26 min with 39,188
 violations, 56% of them on M2 (see `runs/r07_route_memory.rst`). No run since r05 has reached a
 GDS. Open items stand in `signoff/pending`.
 
-The RTL here differs from the netlist of r07 and r09 in one change made for
-the next layout run, which no layout run has used yet: the input queue's clock
-gate enables no longer wait for the IROB's load decision, the worst setup
-endpoint of r09 at global route. The bench figures below are those of this
-RTL.
+The RTL here differs from the netlist of r07 and r09 in one change: the input
+queue's clock gate enables no longer wait for the IROB's load decision, the
+worst setup endpoint of r09 at global route. r11 took this RTL to global
+route, where setup is met at SS (+0.4 ps) and hold at FF is 2.0 ps short (see
+`runs/r11_queue_gate.rst`); no detailed route has run on it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,9 +55,9 @@ RTL.
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
 | Synthesized cells | at most 150,000 (sign-off `size`) | 111,815 | r09 |
 | Outline and utilization | 3:2, 52% at freeze | 264.06 x 176.04 um, 54.9% placed | r09 |
-| Setup slack, SS | 0 ps | -7.5 ps placed, -33.4 ps after the tree, -96.7 ps at global route | r09 |
+| Setup slack, SS | 0 ps | -15.0 ps placed, +12.3 ps after the tree, +0.4 ps at global route | r11 |
 | Setup slack, SS, routed | 0 ps | -58.4 ps (185 endpoints) | r05 |
-| Hold slack, FF | 0 ps | +4.1 ps after the tree, +2.1 ps at global route | r09 |
+| Hold slack, FF | 0 ps | -0.6 ps after the tree, -2.0 ps at global route | r11 |
 | Hold slack, FF, routed | 0 ps | -13.1 ps (58 endpoints) | r05 |
 | Scan chains | at most 500 flops | 48 chains, longest 425; shift simulation passes all 48 on the routed netlist | r05 |
 | SLVT share | at most 28% | 0.82% of 123,042 cells | r05 routed, `make vt-share` |
