@@ -37,6 +37,18 @@ ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
 # 47 GB a fifth of the way through the first pass, all the machine has.
 ROUTE_CORES = 8
 
+# Detailed route stops after its first pass, and the ECO's route after one.
+# At this size a first pass took 2 h 26 min in r09, in swap, and the passes
+# after it could not finish with the ECO, final stage and sign-off inside the
+# working time of one machine session; what the pass leaves stands as routing
+# and DRC faults in the sign-off report. Antenna repair after detailed route
+# is skipped, because each repair runs the router again over the whole tile;
+# global route's repair stands (MAX_REPAIR_ANTENNAS_ITER_GRT), and the
+# router's check_antennas report and sign-off count what is left.
+DRT_SETTINGS = \
+	DETAILED_ROUTE_END_ITERATION=1 \
+	SKIP_ANTENNA_REPAIR_POST_DRT=1
+
 # Timing ECO on the routed database
 # The stage reads ORFS's routed copy, 5_3_fillcell.odb, and writes its result
 # as 5_route.odb too, which the final stage reads. A route run with unchanged
@@ -63,10 +75,10 @@ grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),do-5_1_grt DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_1_grt.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
 
 route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
+	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS) $(DRT_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS) $(DRT_SETTINGS))
 
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(PAD_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(PAD_SETTINGS))
+	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(PAD_SETTINGS) $(DRT_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(PAD_SETTINGS) $(DRT_SETTINGS))
 	@cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 final: eco
