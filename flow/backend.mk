@@ -37,16 +37,19 @@ ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
 # 47 GB a fifth of the way through the first pass, all the machine has.
 ROUTE_CORES = 8
 
-# Detailed route stops after its first pass, and the ECO's route after one.
-# At this size a first pass took 2 h 26 min in r09, in swap, and the passes
-# after it could not finish with the ECO, final stage and sign-off inside the
-# working time of one machine session; what the pass leaves stands as routing
-# and DRC faults in the sign-off report. Antenna repair after detailed route
-# is skipped, because each repair runs the router again over the whole tile;
-# global route's repair stands (MAX_REPAIR_ANTENNAS_ITER_GRT), and the
-# router's check_antennas report and sign-off count what is left.
+# Detailed route stops after its first pass (iteration 0), and so does the
+# ECO's route. The router's end iteration counts from 0: r12's first try, at
+# 1, ran a second pass over the whole tile. At this size the first pass took
+# 56 min in r12 (2 h 26 min in r09) with about 20 GB in swap, and the second
+# pass grew swap by about 1 GB a minute; the passes after the first could not
+# finish with the ECO, final stage and sign-off inside the working time of one
+# machine session. What the pass leaves stands as routing and DRC faults in
+# the sign-off report. Antenna repair after detailed route is skipped,
+# because each repair runs the router again over the whole tile; global
+# route's repair stands (MAX_REPAIR_ANTENNAS_ITER_GRT), and the router's
+# check_antennas report and sign-off count what is left.
 DRT_SETTINGS = \
-	DETAILED_ROUTE_END_ITERATION=1 \
+	DETAILED_ROUTE_END_ITERATION=0 \
 	SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing ECO on the routed database
