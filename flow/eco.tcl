@@ -26,14 +26,27 @@ if {![file readable $rcx_rules]} {
 }
 
 # Count the violations that the main route left
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file readable $route_report]} {
-  utl::error FLW 988 "Main route report $route_report cannot be read"
+# The router's report lists at most 10,000 violations of each type, so the
+# count is the last total that the router wrote in the main route's log.
+set route_log_main $::env(LOG_DIR)/5_2_route.log
+if {![file readable $route_log_main]} {
+  utl::error FLW 988 "Main route log $route_log_main cannot be read"
 }
-set stream [open $route_report]
-set route_violations [regexp -all -line {^violation type:} [read $stream]]
+set stream [open $route_log_main]
+set totals [regexp -all -inline -line {Number of violations = (\d+)} [read $stream]]
 close $stream
+if {![llength $totals]} {
+  utl::error FLW 989 "Main route log $route_log_main gives no violation total"
+}
+set route_violations [lindex $totals end]
 puts "ECO: the main route left $route_violations violations"
+
+# The repair runs only on a route that has converged
+# The ECO's route reworks every region that holds a violation. On r12's
+# first-pass route, with 38,318 violations, that was another whole pass of
+# the tile (35 GB after 6 minutes), so above this count the routed database
+# is timed and written unchanged.
+set eco_violation_limit 1000
 
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -161,6 +174,12 @@ if {!$failing} {
   puts $line
   puts $report $line
   report_slack $corners "After the ECO" $report
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $eco_temporary
+} elseif {$route_violations > $eco_violation_limit} {
+  set line "ECO: skipped, the main route left $route_violations violations, more than\
+    $eco_violation_limit; database written unchanged"
+  puts $line
+  puts $report $line
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $eco_temporary
 } else {
   # Repair setup, then hold
