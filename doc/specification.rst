@@ -311,7 +311,10 @@ A proof by induction (see :doc:`models`) shows that the queue still behaves as
 a plain queue of two vectors, given that no push meets a full queue, and the
 queue as frozen passes the same proof. The synthesis of the queue alone at its
 width of 298 bits gives 1,226 cells against 1,230. r11 took it to global
-route, where setup at SS is met (+0.4 ps).
+route, where setup at SS is met (+0.4 ps). r12 took the same netlist to GDS
+with one detailed-route pass; routed and extracted, with no ECO, setup at SS
+misses by 35.8 ps at the banks' read data into the delivery buffer, and the
+queue gate is not among the five worst endpoints that sign-off reports.
 
 The linear macros sit on a 2.16 um step in y, within 1.08 um of the vertical
 centre, because their M4 pins meet the M4 tracks only when the macro origin is
@@ -356,6 +359,8 @@ r05, placed              default   119.56 mW       4.308 mW, lanes 1   74.40 um 
                                                    and 5
 r05, placed              workload  15.94 mW        1.371 mW, banks 3   74.69 um         fail
                                                    and 4
+r12, routed              workload  24.41 mW        1.371 mW, banks     62.07 um         fail
+                                                   pair
 =======================  ========  ==============  ==================  ===============  ======
 
 With the workload activity the banks set the map. A window over two banks

@@ -35,12 +35,18 @@ r10     6        grt    -116.8      n/a       814        -49.9  n/a       not ro
 r11     6        place  -15.0       -0.910    n/a        n/a    n/a       not routed  n/a
 r11     6        cts    +12.3       n/a       n/a        -0.6   n/a       not routed  n/a
 r11     6        grt    +0.4        n/a       n/a        -2.0   0         not routed  n/a
+r12     6        place  -15.0       -0.910    n/a        n/a    n/a       not routed  25,314, 56%
+r12     6        cts    +12.3       n/a       n/a        -0.6   n/a       not routed  n/a
+r12     6        grt    +0.4        n/a       n/a        -2.0   0         not routed  n/a
+r12     6        route  -35.8 (2)   -0.568    81         -22.0  n/a       38,318 (1)  26,678, 59%
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
 route after r07's machine was shut down. r10's hold at global route is the
 figure before hold repair, during which r10 was stopped. (1) router violations
-after the first pass of detailed route; r09 was stopped there.
+after the first pass of detailed route; r09 was stopped there, and r12 stops
+there by setting. (2) r12's routed figures are from extracted parasitics,
+hold at FF with 236 failing endpoints, before any ECO.
 
 Records of the runs that decided something:
 
@@ -53,7 +59,8 @@ Records of the runs that decided something:
 - :doc:`r07_route_memory` (r07 and r09)
 - :doc:`r08_write_staging` (r08 and r10)
 - :doc:`r11_queue_gate`
+- :doc:`r12_first_gds`
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
---record``. It holds the main figures of the whole sign-off run on r05, which
+--record``. It holds the main figures of the whole sign-off run on r12, which
 later runs are compared with.

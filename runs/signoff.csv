@@ -11,18 +11,18 @@ spt_tile,bench_join_steps,15137
 spt_tile,bench_lanes,6
 spt_tile,bench_update_cycles,1991
 spt_tile,bench_write_cycles,1992
-spt_tile,cell_area_um2,18137.9
+spt_tile,cell_area_um2,18122
 spt_tile,core_area_um2,45539.2
 spt_tile,die_area_um2,46485.1
 spt_tile,excepted_endpoints,2348
 spt_tile,exceptions,14
-spt_tile,hold_slack_ns,-0.013056
+spt_tile,hold_slack_ns,-0.021987
 spt_tile,indirect_reads_per_lane_cycle,0.948602
 spt_tile,join_steps_per_ready_lane_cycle,1
 spt_tile,max_delays_ns,0.909
 spt_tile,period_ns,0.909
-spt_tile,power_mw,104.128
-spt_tile,setup_slack_ns,-0.058427
-spt_tile,synth_cells,111786
+spt_tile,power_mw,104.48
+spt_tile,setup_slack_ns,-0.03575
+spt_tile,synth_cells,111787
 spt_tile,timed_endpoints,83318
-spt_tile,wire_length_um,983699
+spt_tile,wire_length_um,1.024e+06

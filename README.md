@@ -12,7 +12,7 @@ configures the tile. The tile is implemented flat in ASAP7 at 909 ps
 
 ![Placed tile](doc/images/placement.png)
 
-The picture shows the cells of r09's database after global route on the
+The picture shows the cells of r12's routed database on the
 264 x 176 um outline: banks
 (grey, north and south rows), linear macros (grey, west), NoC port (orange),
 stream engine (green), lanes (blue), banked scratchpad logic (red) and the
@@ -22,26 +22,22 @@ monitor keep-out (hatched). It is made by `scripts/dump_placement.py` and
 ## Status
 
 The tile is not signed off. The RTL is frozen, with the outline fixed at
-264.06 x 176.04 um (46,485 um2). Function, coverage and mutants pass. Run r05
-took the full design from synthesis through placement, clock tree, global
-route with no overflow, detailed route, fill and GDS, and a whole sign-off run
-read it. Its detailed route did not converge in the time of the run and was
-cut after two passes, so the layout is not clean: sign-off gives SIGNOFF
-FAIL, with routing, DRC, LVS, slack, clocks and electrical failing and the
-other 22 checks passing (see `runs/r05_full_pass.rst`). Runs r07 and r09
-reserve more of M2 and M3 at global route and buffer every port: global route
-has no overflow and 40% less demand on M2, and hold is met after the tree and
-at global route, but setup misses by 96.7 ps at global route at the input
-queue's clock gate, and detailed route at 8 threads needs more memory than the
-machine has: r09's first pass swapped and ended after 2 h 26 min with 39,188
-violations, 56% of them on M2 (see `runs/r07_route_memory.rst`). No run since r05 has reached a
-GDS. Open items stand in `signoff/pending`.
+264.06 x 176.04 um (46,485 um2). Function, coverage and mutants pass.
 
-The RTL here differs from the netlist of r07 and r09 in one change: the input
-queue's clock gate enables no longer wait for the IROB's load decision, the
-worst setup endpoint of r09 at global route. r11 took this RTL to global
-route, where setup is met at SS (+0.4 ps) and hold at FF is 2.0 ps short (see
-`runs/r11_queue_gate.rst`); no detailed route has run on it yet.
+Run r12 took the frozen RTL from an empty build folder through synthesis,
+placement, clock tree, global route with no overflow, one detailed-route
+pass, fill and GDS, and a whole sign-off run read it in both modes at SS, TT
+and FF, with the project checks on the same database (see
+`runs/r12_first_gds.rst`). Sign-off gives SIGNOFF OPEN: 22 checks pass, and
+routing, DRC, LVS, slack, clocks and electrical fail, each listed in
+`signoff/pending`. The layout is not clean, because detailed route stops
+after its first pass (38,318 router violations, 56% of them on M2): the
+router held 47.7 GB resident and up to 29 GB in swap on a 48 GB machine, and its later
+passes do not fit one working session. The timing ECO runs only on a route
+with at most 1,000 violations, so r12's routed database is unrepaired: setup
+misses by 35.8 ps at SS and hold by 22.0 ps at FF, at the bank SRAM inputs.
+The bus-plan check passes on the routed database, with every station flop in
+its region. The hot-spot check fails. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,22 +49,22 @@ route, where setup is met at SS (+0.4 ps) and hold at FF is 2.0 ps short (see
 | Inner product, steps per cycle | reported | 3.64 (15137 steps in 4158 cycles) | bench `workload` |
 | Coverage, lines and branches | at least 90% | 99.86% of lines | `make bench` |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
-| Synthesized cells | at most 150,000 (sign-off `size`) | 111,815 | r09 |
-| Outline and utilization | 3:2, 52% at freeze | 264.06 x 176.04 um, 54.9% placed | r09 |
-| Setup slack, SS | 0 ps | -15.0 ps placed, +12.3 ps after the tree, +0.4 ps at global route | r11 |
-| Setup slack, SS, routed | 0 ps | -58.4 ps (185 endpoints) | r05 |
-| Hold slack, FF | 0 ps | -0.6 ps after the tree, -2.0 ps at global route | r11 |
-| Hold slack, FF, routed | 0 ps | -13.1 ps (58 endpoints) | r05 |
-| Scan chains | at most 500 flops | 48 chains, longest 425; shift simulation passes all 48 on the routed netlist | r05 |
-| SLVT share | at most 28% | 0.82% of 123,042 cells | r05 routed, `make vt-share` |
-| Keep-out, pins, macros, layers | floorplan targets | pass, no signal wire above M7 or in the keep-out | r05 routed, `make routed-floorplan` |
-| Port registers from the mean arrival | 45.5 ps | 80.6 ps at SS, 3 of 868 over | r05 routed, sign-off `clocks` |
-| Clock pin slew, TT | 60 ps | 70.8 ps, 43 of 20,038 pins over | r05 routed, sign-off `clocks` |
-| Bus plan | stations in regions, stages, budgets | every stage and budget met at SS; 46 of 688 bank request flops just outside their regions | r05 routed, `make routed-bus-plan` |
-| Hot spot next to the keep-out | within 24 um | 64.1 um, a near tie of bank windows | r05 routed, `make hot-spot` |
-| Static IR drop | at most 3% | pass | r05, sign-off `ir` |
-| Routing, DRC, LVS | clean | about 9,300 LEF rule violations, 173 DRC violations, 486 shorts | r05, sign-off `routing`, `drc`, `lvs` |
-| Die area | 46,485 um2 at freeze | 46,485 um2, 58.6% utilization routed | r05 |
+| Synthesized cells | at most 150,000 (sign-off `size`) | 111,786 at the floorplan | r12 |
+| Outline and utilization | 3:2, 52% at freeze | 264.06 x 176.04 um, 56% placed, 58.6% routed | r12 |
+| Setup slack, SS | 0 ps | -15.0 ps placed, +12.3 ps after the tree, +0.4 ps at global route | r12 (= r11) |
+| Setup slack, SS, routed | 0 ps | -35.8 ps (81 endpoints), no ECO | r12, sign-off `slack` |
+| Hold slack, FF | 0 ps | -0.6 ps after the tree, -2.0 ps at global route | r12 (= r11) |
+| Hold slack, FF, routed | 0 ps | -22.0 ps (236 endpoints, SRAM inputs), no ECO; -5.6 ps at SS on scan_in[5] | r12, sign-off `slack` |
+| Scan chains | at most 500 flops | 48 chains, longest 425; shift simulation passes all 48 on the routed netlist | r12 |
+| SLVT share | at most 28% | 0.89% of 122,957 cells | r12 routed, `make vt-share` |
+| Keep-out, pins, macros, layers | floorplan targets | pass, no signal wire above M7 or in the keep-out | r12 routed, `make routed-floorplan` |
+| Port registers from the mean arrival | 45.5 ps | 66.1 ps at SS, 168 of 870 over | r12 routed, sign-off `clocks` |
+| Clock pin slew, TT | 60 ps | 113.6 ps, 74 of 20,038 pins over | r12 routed, sign-off `clocks` |
+| Bus plan | stations in regions, stages, budgets | pass: every station flop in its region, every stage and budget met at SS | r12 routed, `make routed-bus-plan` |
+| Hot spot next to the keep-out | within 24 um | 62.1 um, a near tie of bank windows | r12 routed, `make hot-spot` |
+| Static IR drop | at most 3% | pass | r12, sign-off `ir` |
+| Routing, DRC, LVS | clean | 22,897 LEF rule violations, 800 DRC violations on 98 of 486 windows, 1,351 shorts | r12, sign-off `routing`, `drc`, `lvs` |
+| Die area | 46,485 um2 at freeze | 46,485 um2, 58.6% utilization routed | r12, sign-off `goals` |
 
 ## Tools
 
