@@ -246,3 +246,17 @@ What r12 decided
 - The route does not converge inside a session: its memory, not its thread
   count, is what limits it, and the ECO's route on an unconverged database is
   a whole pass of its own. Those are the next runs' work (``back_end``).
+
+Repeat in one invocation
+------------------------
+
+r12 reached its result in three invocations on one build folder, with the
+stages kept by their input hashes. A fresh clone of commit 5f645a3, with an
+empty build folder, then ran ``make signoff NUM_CORES=12 SIGNOFF_ARGS="--record
+-j 10"`` once, from 21:48 to 00:20 (2 h 32 min). It gave the same figures:
+setup +0.4 ps and hold -2.0 ps at global route, 38,318 router violations, the
+ECO skipped, and a ``runs/signoff.csv`` equal to r12's in all 27 figures. The
+verdict was SIGNOFF OPEN with 21 checks passing, since the clone has no
+locked copy of the limits beside it, so the lock check had nothing to compare
+(N/A). The project checks gave the same results: bus plan passed, 48 of 48
+chains passed, and hot spot failed at 62.07 um.
