@@ -13,6 +13,10 @@ ROWS = 256
 A_DEPTH = 10
 DELIVERY_DEPTH = 10
 WB_DEPTH = 4
+
+# Write an update's result straight through in T3 when the slot is free; without it every
+# result is registered in the buffer and written from there in a later free slot
+THROUGH = True
 HALF = BANKS // 2
 
 # Workload of the bench: lane l starts row l, whose index and value rows begin
@@ -41,6 +45,8 @@ class Bank:
     def update_buffered(self):
         if self.update_row is None:
             return False
+        if not THROUGH:
+            return True
         return self.request is not None or self.update_row in self.buffer
 
     def hold_access(self, depth):
@@ -51,6 +57,9 @@ class Bank:
     def hold_update(self, depth):
         if depth == 0:
             return self.request_is_update()
+        if not THROUGH:
+            # Every update in T2 and T3 takes an entry, so count both against the depth
+            return len(self.buffer) + self.update_buffered() + self.request_is_update() >= depth
         return self.request_is_update() \
             and len(self.buffer) + self.update_buffered() >= depth
 
@@ -65,7 +74,7 @@ class Bank:
 
         # Write the update in T3 through, into its entry or into a new one
         row = self.update_row
-        through = row is not None and self.request is None and row not in self.buffer
+        through = THROUGH and row is not None and self.request is None and row not in self.buffer
         drain = self.request is None and not through and bool(self.buffer)
         if row is not None and not through and row not in self.buffer:
             self.buffer.append(row)

@@ -96,11 +96,12 @@ module spt_bank
   logic                       update_add;
   logic                       update_max;
   logic [31:0]                update_result;
-  logic                       write_through;
   logic                       drain;
   logic                       update_buffered;
 
-  assign update_buffered = update_write & ~write_through;
+  // Every update's result goes into the buffer, so that the SRAM's write data come only
+  // from registers; entry 0 writes it in a later free slot
+  assign update_buffered = update_write;
 
   // Match the row in T2 against the buffer and the update in T3
   logic                match_ahead;
@@ -211,16 +212,13 @@ module spt_bank
   end
 
   // Decide the next cycle's macro access and holds from the next state. A flit claims only a
-  // clean bank, and a buffered T3 update either hits a valid entry or follows an update grant,
-  // so neither needs a term of its own here.
-  logic through_next;
+  // clean bank, so it needs no term of its own here. The updates in T2 and T3 each count as
+  // an entry, since both go into the buffer.
   logic full_next;
-
-  assign through_next = update_read & ~hit & ~request_valid;
 
   always_comb begin
     int filled;
-    filled = int'(update_read);
+    filled = int'(update_read) + int'(request_update);
     for (int e = 0; e < WB_DEPTH; e++) begin
       filled = filled + int'(valid_next[e]);
     end
@@ -230,31 +228,29 @@ module spt_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       update_write <= 1'b0;
-      write_through <= 1'b0;
       drain <= 1'b0;
       entry_valid <= '0;
       hold_access <= 1'b0;
       hold_update <= 1'b0;
     end else begin
       update_write <= update_read;
-      write_through <= through_next;
-      drain <= ~request_valid & ~through_next & valid_next[0];
+      drain <= ~request_valid & valid_next[0];
       entry_valid <= valid_next;
-      hold_access <= (|valid_next) | request_update;
-      hold_update <= request_update & full_next;
+      hold_access <= (|valid_next) | request_update | update_read;
+      hold_update <= full_next;
     end
   end
 
-  // Drive the macro from the request register, the write-through or entry 0
+  // Drive the macro from the request register or entry 0
   logic        ram_enable;
   logic        ram_write;
   logic [7:0]  ram_address;
   logic [31:0] ram_data;
 
-  assign ram_enable = enable | write_through | drain;
-  assign ram_write = write | write_through | drain;
-  assign ram_address = ({8{enable}} & row) | ({8{write_through}} & update_row) | ({8{drain}} & entry_row[0]);
-  assign ram_data = ({32{enable}} & data) | ({32{write_through}} & update_result) | ({32{drain}} & entry_word[0]);
+  assign ram_enable = enable | drain;
+  assign ram_write = write | drain;
+  assign ram_address = ({8{enable}} & row) | ({8{drain}} & entry_row[0]);
+  assign ram_data = ({32{enable}} & data) | ({32{drain}} & entry_word[0]);
 
   spt_bank_ram u_ram (
     .clk        (clk),
@@ -268,26 +264,24 @@ module spt_bank
   // Bank checks
   assert property (@(posedge clk) disable iff (rst) !(xfer_claim && request_valid));
   assert property (@(posedge clk) disable iff (rst) xfer_claim |-> !hold_access);
-  assert property (@(posedge clk) disable iff (rst) $onehot0({enable, write_through, drain}));
-  assert property (@(posedge clk) disable iff (rst) write_through == (update_write && !update_hit && !enable));
-  assert property (@(posedge clk) disable iff (rst) drain == (!enable && !write_through && entry_valid[0]));
+  assert property (@(posedge clk) disable iff (rst) $onehot0({enable, drain}));
+  assert property (@(posedge clk) disable iff (rst) drain == (!enable && entry_valid[0]));
   assert property (@(posedge clk) disable iff (rst)
     hold_access == (entry_valid != '0 || update_read || update_buffered));
   assert property (@(posedge clk) disable iff (rst)
-    hold_update == (update_read && $countones(entry_valid) + int'(update_buffered) >= WB_DEPTH));
+    hold_update == ($countones(entry_valid) + int'(update_buffered) + int'(update_read) >= WB_DEPTH));
 
   // Write-back buffer checks
   assert property (@(posedge clk) disable iff (rst) request_valid && !request_update |-> !hold_access);
   assert property (@(posedge clk) disable iff (rst) request_update |-> !hold_update);
   assert property (@(posedge clk) disable iff (rst)
-    update_read && request_valid |-> $countones(entry_valid) + int'(update_buffered) < WB_DEPTH);
+    request_update |-> $countones(entry_valid) + int'(update_buffered) + int'(update_read) < WB_DEPTH);
   assert property (@(posedge clk) disable iff (rst)
     update_buffered && !update_hit |-> $onehot(update_target) && (update_target & entry_valid) == '0);
   assert property (@(posedge clk) disable iff (rst)
     update_buffered && update_hit |-> $onehot(update_target) && (update_target & entry_valid) != '0);
   assert property (@(posedge clk) disable iff (rst)
     read_granted || write_granted |-> entry_valid == '0 && !update_buffered);
-  assert property (@(posedge clk) disable iff (rst) write_through |-> !enable);
 
   for (genvar e = 0; e < WB_DEPTH; e++) begin : gen_check
     for (genvar f = e + 1; f < WB_DEPTH; f++) begin : gen_pair

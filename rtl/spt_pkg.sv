@@ -7,7 +7,7 @@ package spt_pkg;
   localparam int B_DEPTH = 8;
   localparam int DELIVERY_DEPTH = 10;
   localparam int BANKS = 16;
-  localparam int WB_DEPTH = 4;
+  localparam int WB_DEPTH = 6;
 
   // Lane FIFO entry: {terminator, value, key}
   localparam int KEY_W = 32;
