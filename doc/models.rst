@@ -67,7 +67,7 @@ The runs check these properties:
 
 The message model still holds the first design's update, which keeps its bank
 for a read slot and the write slot after it. Its runs therefore do not check
-the write-back buffer, write-through or the flit block against the link layer,
+the write-back buffer or the flit block against the link layer,
 the lane credits and the B multicast. The buffer rules are checked in the
 pipeline model only, which has no link layer.
 
@@ -93,18 +93,17 @@ gathers and terminators or of updates, and a fill or drain flit when no flit
 is waiting. A drain flit is offered only while the scratchpad reports idle.
 
 The bank follows the write-back rules of the specification. An update in T3
-that hits no entry writes through when the request register is empty and
-otherwise goes into the free entry that it chose in T2. A hit takes the old
-word from its entry and writes the result back into it. The lowest valid
-entry drains in a cycle with an empty request register and no write-through,
-and it stays valid when the update in T3 overwrites it in that cycle. The
-drain order is free for correctness, because the entries hold different rows.
+that hits no entry goes into the free entry that it chose in T2. A hit takes
+the old word from its entry and writes the result back into it. The lowest
+valid entry drains in a cycle with an empty request register, and it stays
+valid when the update in T3 overwrites it in that cycle. The drain order is
+free for correctness, because the entries hold different rows.
 
 The two hold flags are registers set from the next state, as in the RTL.
-``hold_access`` is set by a valid entry, an update in T2 or an update in T3
-that goes into the buffer, and it holds reads, plain writes and flits.
-``hold_update`` is set when an update is in T2 and the valid entries plus a
-buffered T3 update reach ``WB_DEPTH``, and it holds every request. Each bank
+``hold_access`` is set by a valid entry, an update in T2 or an update in T3,
+and it holds reads, plain writes and flits. ``hold_update`` is set when the
+valid entries plus the updates in T2 and T3 reach ``WB_DEPTH``, and it holds
+every update. Each bank
 looks at its oldest pending request alone and grants nothing when that
 request is held. A fill or drain flit that waits blocks every IROB grant and
 claims all banks, ahead of the IROB, in the first cycle in which no bank holds
@@ -181,8 +180,11 @@ for the slot after its read.
 
 Run it with ``python3 model/update_path.py`` (6 lanes, 20,000 cycles after
 2,000 of warm-up, seed 1). It exits with an error if ``WB_DEPTH``
-(``--depth``, 4) misses 0.75 updates per lane cycle with two staging rows for
-any of four seeds.
+(``--depth``, 6) misses 0.75 updates per lane cycle with two staging rows for
+any of four seeds. ``THROUGH`` selects the first rule set, which wrote a
+result through in T3 when the slot was free. The tile registers every result
+(``THROUGH`` false), and the figures below are for that rule set unless they
+say otherwise.
 
 With one staging row per stream, as on r12's RTL, and depth 0 the model gives
 the bench's figures without any fitted constant:
@@ -201,50 +203,52 @@ Updates per lane cycle at 6 lanes:
 WB_DEPTH  Ideal feeder  2 staging rows  1 staging row
 ========  ============  ==============  =============
 0         0.570         0.569           0.504
-1         0.657         0.656           0.562
-2         0.722         0.718           0.589
-3         0.773         0.771           0.603
-4         0.811         0.810           0.608
-5         0.842         0.840           0.612
-6         0.866         0.862           0.612
+1         0.308         0.308           0.300
+2         0.591         0.590           0.520
+3         0.676         0.672           0.568
+4         0.737         0.733           0.593
+5         0.783         0.783           0.604
+6         0.819         0.818           0.610
 ========  ============  ==============  =============
 
-``WB_DEPTH`` is 4. With two staging rows it gives 0.810 (0.805 to 0.812 over
-four seeds), against 0.821 on the bench ``workload`` with the same RTL rules.
-Depth 3 reaches the goal with less margin (0.771). Every depth now beats the
-first design, because an update that is followed by no grant writes through
-and takes no entry, and the room is checked only when a grant pushes the
-update in T2 into the buffer. The IROB of two vectors limits the rest. At
-depth 4 an IROB of three vectors gives 0.888 and of four 0.931, and depth 32
-gives 0.930 with two vectors. With one staging row the feeder caps updates
-near 0.61 at any depth, so updates need the second staging row of the
-scatter change as well.
+``WB_DEPTH`` is 6. With two staging rows it gives 0.818 (0.814 to 0.820 over
+four seeds), against 0.835 on the bench ``workload`` with the same RTL rules.
+Every result keeps an entry for at least one cycle, and the room rule counts
+the updates in T2 and T3 as entries, so a depth gives less than with
+write-through, which reached 0.810 at depth 4 and 0.862 at depth 6. Depth 5
+reaches the goal with less margin (0.783), and depth 1 lets only one update a
+bank be in flight. The IROB of two vectors limits the rest. At depth 6 an IROB
+of three vectors gives 0.895 and of four 0.936, and depth 32 gives 0.930 with
+two vectors. With one staging row the feeder caps updates near 0.61 at any
+depth, so updates need the second staging row of the scatter change as well.
 
 Plain writes cost one slot and reach 0.930 with an ideal feeder, 0.889 with
 two staging rows (bench ``workload`` 0.940) and 0.613 with one. Gathers alone
 reach 0.917 (bench ``workload`` 0.949). The model's feeder is slower than the
 bench for both, so its update figure is on the low side as well. When
-vectors alternate at random between gathers and updates, gathers reach 0.358
-and updates 0.352 at depth 4, against 0.348 and 0.342 for the first design.
+vectors alternate at random between gathers and updates, gathers reach 0.321
+and updates 0.317 at depth 6, against 0.348 and 0.342 for the first design and
+0.358 and 0.352 for write-through at depth 4, because a gather now waits until
+every buffered result of its bank has drained. No goal covers mixed vectors.
 
 A fill flit is offered 40 cycles after the previous one was claimed, to the
 other half of the banks, while the ideal feeder issues updates. The flit
 waits until its 8 banks hold no access.
 
-==========================  ========  =====  ===========  ============
-Updates                     IROB      Mean   Longest      Updates per
-                            blocked   wait   wait         lane cycle
-==========================  ========  =====  ===========  ============
-random                      yes       4.4    6            0.746
-random                      no        211    819          0.811
-row 0 of every bank         yes       2.8    3            0.859
-row 0 of every bank         no        237    974          0.928
-one word                    yes       1.5    3            0.159
-one word                    no        never  18,000       0.167
-==========================  ========  =====  ===========  ============
+==========================  ========  ======  ===========  ============
+Updates                     IROB      Mean    Longest      Updates per
+                            blocked   wait    wait         lane cycle
+==========================  ========  ======  ===========  ============
+random                      yes       5.0     7            0.744
+random                      no        448     2,993        0.819
+row 0 of every bank         yes       3.0     3            0.857
+row 0 of every bank         no        5,973   14,988       0.929
+one word                    yes       1.5     3            0.159
+one word                    no        never   18,000       0.167
+==========================  ========  ======  ===========  ============
 
-Waits are in cycles. With the block the longest wait is 6 cycles, which is
-``WB_DEPTH`` + 2. Without it a flit behind random updates waits hundreds of
+Waits are in cycles. With the block the longest wait is 7 cycles, within
+``WB_DEPTH`` + 2. Without it a flit behind random updates waits thousands of
 cycles, and behind one hot word it is never claimed in the run.
 
 Reservation loop model
@@ -308,7 +312,7 @@ at a time, and the whole command took 9 min 40 s. Every run ends with no
 error. The buffer run is the closest to the limit of 300 s, because the
 waiting flit is part of its state. On a machine that also runs the flow it
 passes that limit and fails on the time-out, so run it there with
-``LIMIT=600``. Each of the twenty-two fault runs stops
+``LIMIT=600``. Each of the twenty-one fault runs stops
 with the expected error, which shows that the checks can fail. The write-back
 buffer faults run on the scope of pipeline_buffer, and ``NO_ROOM_CHECK`` on
 that of pipeline_room.
@@ -338,13 +342,10 @@ Fault switch                     Error that stops the run
 ``DRAIN_DROPS_MERGE``            idle banks match the reference fails (a drain
                                  clears an entry that T3 overwrites)
 ``NO_CLEAR_ON_RESET``            an entry survives a core reset
-``THROUGH_WITH_REQUEST``         two accesses to one bank in one cycle
-                                 (write-through while the request register
-                                 holds a request)
-``DRAIN_IN_THROUGH``             two accesses to one bank in one cycle (a drain
-                                 in a write-through cycle)
 ``NO_ROOM_CHECK``                write-back buffer overflows (a grant pushes the
                                  update in T2 into a full buffer)
+``ROOM_IGNORES_T2``              write-back buffer overflows (the room rule
+                                 leaves out the update in the request register)
 ``READ_PAST_T3``                 gather misses an earlier write (``hold_access``
                                  leaves out the entry that the update in T3
                                  writes, so a read is granted behind it)

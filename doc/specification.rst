@@ -66,16 +66,17 @@ full design measured about 135,000 cells at 8 lanes with the flow's synthesis
 settings. The lane count is therefore set to 6, the end of the accepted range
 of 6 to 8 that comes nearest the planned size. At 6 lanes the frozen netlist
 had 110,308 cells. The write-back buffers, the IROB's paired slot loading and
-the second staging rows bring it to 132,534 (``make synth``, r14):
+the second staging rows bring it to 132,534 (r14), and the registered
+write-back results with ``WB_DEPTH`` 6 to 136,981 (``make synth``, r17):
 
 =======================  ======  =======  ======
 Unit                     Copies  Cells    Share
 =======================  ======  =======  ======
-``u_spad``               1       54,508   41.1%
-``u_stream``             1       36,627   27.6%
-``gen_lane[*].u_lane``   6       32,766   24.7%
-``u_noc``                1       4,385    3.3%
-``u_config``             1       3,181    2.4%
+``u_spad``               1       58,955   43.0%
+``u_stream``             1       36,627   26.7%
+``gen_lane[*].u_lane``   6       32,766   23.9%
+``u_noc``                1       4,385    3.2%
+``u_config``             1       3,181    2.3%
 ``u_bcast``, ``u_ring``  2       991      0.7%
 reset synchronizers      2       16       0.0%
 =======================  ======  =======  ======
@@ -197,39 +198,36 @@ Update write-back buffer
 An update reads its row in one slot and writes the result in another, and each
 bank is single-ported. In the first design an update held its bank for two
 cycles in a row, and random updates reached 0.511 of the lane count (bench
-``workload``, r12). Each bank now writes an update's result back in the next
-slot when that slot is free, as before, and otherwise keeps it in a
+``workload``, r12). Each bank now puts every update's result into a
 write-back buffer of ``WB_DEPTH`` entries (row, word, valid) beside its update
-unit, to be written in a later slot in which the bank has nothing else to do.
-The SRAM still sees a read and a write for every update, but the write no
-longer has to follow the read, so the arbiter can give the next slot to
-another request.
+unit, and writes it to the SRAM in a later slot in which the bank has nothing
+else to do. The SRAM still sees a read and a write for every update, but the
+write no longer has to follow the read, so the arbiter can give the next slot
+to another request. The SRAM's write data come only from registers (the bank
+request register or entry 0), so no path runs from the SRAM output through the
+update unit back into the SRAM in one cycle.
 
 The bank works by these rules:
 
-- Write-through. An update in T3 whose row matches no entry writes its result
-  to the SRAM in that cycle if the bank request register holds nothing. If the
-  request register holds a request, the result goes into a free entry at the
-  end of T3.
+- Result. An update in T3 writes its result into its entry at the end of T3.
+  An update that matches no entry takes the lowest free one.
 - Hit. In T2, while the SRAM is read, the registered row of an update is
   compared with every valid entry and with the row of the update in T3. In T3
   the update unit takes its old word from the matching entry instead of the
   SRAM output, and the result overwrites that entry. The select sits on the
   update unit's input, never on the read data path to the delivery buffer.
-- Drain. In a cycle in which the request register holds nothing and no update
-  writes through, the oldest entry is written to the SRAM. An entry that an
-  update result overwrites in the same cycle stays valid with the new word.
-- Room. While the request register holds an update, the arbiter grants that
-  bank a request of any kind only if the valid entries, plus the update in T3
-  when it goes into the buffer in this cycle, are fewer than ``WB_DEPTH``,
-  because that grant sends the update in the request register into the
-  buffer. Otherwise the bank gets no grant, and the update writes through in
-  the next cycle.
+- Drain. In a cycle in which the request register holds nothing, the oldest
+  entry is written to the SRAM. An entry that an update result overwrites in
+  the same cycle stays valid with the new word.
+- Room. The arbiter grants a bank a new update only if its valid entries, the
+  update in T3 and the update in the request register are fewer than
+  ``WB_DEPTH``, because each of them can take an entry before the next drain.
+  Otherwise the bank gets no update grant, and it drains in the next free
+  slot.
 - Order. A read or a plain write is granted only when the bank's buffer holds
-  no valid entry, the request register holds no update, and no update goes
-  into the buffer in this cycle. The arbiter still picks each bank's oldest
-  pending request and grants nothing when that request is held, so no younger
-  request passes it, and the idle bank drains.
+  no valid entry and the request register and T3 hold no update. The arbiter
+  still picks each bank's oldest pending request and grants nothing when that
+  request is held, so no younger request passes it, and the idle bank drains.
 - Fill and drain. A flit claims its banks only when none of them would hold a
   read or plain write back by the order rule. While a flit waits, its banks
   get no grants from the IROB, so they are clean after at most ``WB_DEPTH`` + 2
@@ -245,12 +243,12 @@ entries are kept in age order. Entry 0 is the oldest and is the one that
 drains, and the others move down by one as it drains. When the result of the
 update in T3 goes into entry 0 in a drain cycle, nothing moves and entry 0
 drains again later with the new word. The macro's enable, write, address and
-data come from the request register, from the update in T3 (write-through) or
-from entry 0, selected by registered flags.
+data come from the request register or from entry 0, selected by registered
+flags.
 
 The arbiter gets two flags from each bank, both registers computed from the
 next state of the buffer and of the T2 and T3 flags. It holds a request by its
-kind bits in the IROB slot (read, write, add, max): every request waits for
+kind bits in the IROB slot (read, write, add, max): every update waits for
 ``hold_update``, and a read or plain write also waits for ``hold_access``. The
 fill and drain port and the ``idle`` flag use ``hold_access`` as well.
 
@@ -266,21 +264,24 @@ Register                        Bits          Contents
 ``update_add``, ``update_max``  2             operation of the update in T3
 ``update_target``               ``WB_DEPTH``  entry that the result goes into, one-hot
 ``update_hit``                  1             old word comes from ``update_target``
-``write_through``               1             the update in T3 writes its result to the SRAM
 ``drain``                       1             entry 0 is written to the SRAM
-``hold_access``                 1             a valid entry, an update in T2, or an update in T3 that goes
-                                              into the buffer
-``hold_update``                 1             an update in T2, and valid entries plus a buffered T3 update
-                                              reach ``WB_DEPTH``
+``hold_access``                 1             a valid entry, or an update in T2 or T3
+``hold_update``                 1             valid entries plus the updates in T2 and T3 reach ``WB_DEPTH``
 ==============================  ============  ==========================================================
 
 A read therefore never needs forwarding. Behind an update of its bank it waits
-one cycle, until the update has written through, and behind buffered entries
-until they have drained, which happens only when gathers and updates are
-mixed. The indirect read latency stays at 5 cycles without a conflict.
+until the update's entry has drained, at least two cycles, which happens only
+when gathers and updates are mixed. The indirect read latency stays at 5
+cycles without a conflict.
 
-``WB_DEPTH`` is a parameter of ``spt_pkg`` and is 4. The cycle model of the
-update path (see :doc:`models`) gives the update rate for each depth.
+``WB_DEPTH`` is a parameter of ``spt_pkg`` and is 6. The cycle model of the
+update path (see :doc:`models`) gives the update rate for each depth: 0.818
+of the lane count at depth 6 with the bench's two staging rows, against 0.733
+at depth 4, because each update now keeps its entry for at least one cycle.
+The first rule set wrote a result through in T3 when the slot was free and
+reached 0.810 at depth 4, but its path from the SRAM output through the update
+unit to the SRAM's write data missed setup by 127.2 ps at SS after placement
+(r14), so it was replaced.
 
 The fill and drain engine claims 8 banks for one flit. Its flit waits until
 its banks are clean by the write-back buffer's rules, and it then has priority
@@ -448,6 +449,16 @@ write-back buffer`_). Both restart the back end from synthesis. The bench
 then gives 0.940 for scatters and 0.821 for updates, with gathers unchanged at
 0.949 (bench ``workload``), and the netlist grows to 132,534 cells (r14). The
 new flops also need 56 scan chains instead of 48.
+
+A fourth change answers r14's setup miss, which that change caused. Every
+bank's worst path ran from the SRAM output through the update unit into the
+SRAM's write data in one cycle (-127.2 ps at SS after placement, -157.8 ps
+after the tree). Every update result now goes into the write-back buffer,
+and the SRAM is written only from registers. The room rule counts the update
+in the request register as well, and ``WB_DEPTH`` goes from 4 to 6 to keep
+the update rate: the bench gives 0.835 for updates, with scatters at 0.940
+and gathers at 0.949 (bench ``workload``, commit 8a510f8), and the netlist
+grows to 136,981 cells (r17).
 
 The linear macros sit on a 2.16 um step in y, within 1.08 um of the vertical
 centre, because their M4 pins meet the M4 tracks only when the macro origin is

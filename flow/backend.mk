@@ -30,7 +30,7 @@ ROUTE_SETTINGS = \
 	MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
 	MAX_REPAIR_ANTENNAS_ITER_DRT=5
 GRT_INPUTS = $(STAMPS)/cts flow/config.mk flow/route_layers.tcl flow/route_report.tcl
-ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk
+ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/detail_route.tcl
 
 # Detailed route and the ECO run at 8 threads whatever NUM_CORES says, because
 # the router's memory grows with the thread count. In r07, 12 threads held
@@ -44,6 +44,12 @@ ROUTE_CORES = 8
 # database with and without maze output). The route therefore depends on
 # `make swap`.
 DRT_SETTINGS =
+
+# flow/detail_route.tcl writes the database after every router pass into
+# drt_snapshots, and a later run resumes from the newest one. The snapshots
+# belong to one global route: they are dropped when the grt stamp changes,
+# but not when only the route script or settings do.
+SNAPSHOTS := $(RESULTS)/drt_snapshots
 
 # Timing ECO on the routed database
 # The stage reads ORFS's routed copy, 5_3_fillcell.odb, and writes its result
@@ -71,7 +77,10 @@ grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),do-5_1_grt DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_1_grt.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
 
 route: grt swap
-	$(call run_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS) $(DRT_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS) $(DRT_SETTINGS))
+	@mkdir -p $(SNAPSHOTS)
+	@cmp -s $(STAMPS)/grt $(SNAPSHOTS)/grt || { rm -rf $(SNAPSHOTS); mkdir -p $(SNAPSHOTS); cp $(STAMPS)/grt $(SNAPSHOTS)/grt; \
+		echo "route: no snapshots of this global route"; }
+	$(call run_stage,route,$(ROUTE_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS) $(DRT_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS) $(DRT_SETTINGS))
 
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(PAD_SETTINGS) $(DRT_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(PAD_SETTINGS) $(DRT_SETTINGS))

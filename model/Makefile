@@ -43,7 +43,7 @@ FAULTS := fault_shared_a fault_drain_early fault_fill_slot fault_core_reset_cred
           fault_pipeline_drain fault_bypass fault_age \
           fault_no_forward fault_no_t3_compare fault_read_past_buffer \
           fault_fill_past_buffer fault_drain_drops_merge fault_no_clear_on_reset \
-          fault_through_with_request fault_drain_in_through fault_no_room_check \
+          fault_no_room_check fault_room_ignores_t2 \
           fault_read_past_t3 fault_flit_no_block
 
 fault_shared_a_SOURCE := messages.m
@@ -115,14 +115,6 @@ fault_no_clear_on_reset_SOURCE := pipeline.m
 fault_no_clear_on_reset_SETTINGS := $(pipeline_buffer_SETTINGS) NO_CLEAR_ON_RESET=true
 fault_no_clear_on_reset_EXPECT := an entry survives a core reset
 
-fault_through_with_request_SOURCE := pipeline.m
-fault_through_with_request_SETTINGS := $(pipeline_buffer_SETTINGS) THROUGH_WITH_REQUEST=true
-fault_through_with_request_EXPECT := two accesses to one bank in one cycle
-
-fault_drain_in_through_SOURCE := pipeline.m
-fault_drain_in_through_SETTINGS := $(pipeline_buffer_SETTINGS) DRAIN_IN_THROUGH=true
-fault_drain_in_through_EXPECT := two accesses to one bank in one cycle
-
 # The search threads can meet the stale word at a gather or at the end-of-run
 # check first, and either shows the fault
 fault_read_past_t3_SOURCE := pipeline.m
@@ -133,10 +125,14 @@ fault_flit_no_block_SOURCE := pipeline.m
 fault_flit_no_block_SETTINGS := $(pipeline_buffer_SETTINGS) FLIT_NO_BLOCK=true
 fault_flit_no_block_EXPECT := flit and IROB grant one bank
 
-# The room fault needs fewer entries than rows, so it runs on pipeline_room
+# The room faults need fewer entries than rows, so they run on pipeline_room
 fault_no_room_check_SOURCE := pipeline.m
 fault_no_room_check_SETTINGS := $(pipeline_room_SETTINGS) NO_ROOM_CHECK=true
 fault_no_room_check_EXPECT := write-back buffer overflows
+
+fault_room_ignores_t2_SOURCE := pipeline.m
+fault_room_ignores_t2_SETTINGS := $(pipeline_room_SETTINGS) ROOM_IGNORES_T2=true
+fault_room_ignores_t2_EXPECT := write-back buffer overflows
 
 .SECONDEXPANSION:
 .PHONY: model model-faults rates queue

@@ -39,9 +39,8 @@ const
   READ_PAST_BUFFER: false;
   DRAIN_DROPS_MERGE: false;
   NO_CLEAR_ON_RESET: false;
-  THROUGH_WITH_REQUEST: false;
-  DRAIN_IN_THROUGH: false;
   NO_ROOM_CHECK: false;
+  ROOM_IGNORES_T2: false;
   READ_PAST_T3: false;
   FLIT_NO_BLOCK: false;
 
@@ -87,8 +86,8 @@ type
   end;
 
   -- Update in T3, with the compare result made in T2. The index is left
-  -- undefined when a missing update finds no free entry, which is legal only
-  -- if the update writes through.
+  -- undefined when a missing update finds no free entry, which the room
+  -- check must prevent, since every result goes into the buffer.
   Stage3: record
     row: Row;
     hit: boolean;
@@ -370,7 +369,6 @@ ruleset offer: 0..VECTOR_CODES; xfer: Xfer; xfer_row: Row; fill_data: Value do
     queue_was_empty: boolean;
     ready: boolean;
     draining: boolean;
-    through: boolean;
     held: boolean;
     buffered: boolean;
     update_next: boolean;
@@ -414,15 +412,9 @@ ruleset offer: 0..VECTOR_CODES; xfer: Xfer; xfer_row: Row; fill_data: Value do
     for b: Bank do
       count := 0;
 
-      -- Write a missing T3 update through while the request register is empty
-      through := false;
-      if !isundefined(stage3[b].row) & !stage3[b].hit then
-        through := THROUGH_WITH_REQUEST | isundefined(bank_request[b].access);
-      end;
-
-      -- Drain the lowest valid entry in a cycle with no request and no write-through
+      -- Drain the lowest valid entry in a cycle with no request
       draining := false;
-      if isundefined(bank_request[b].access) & (DRAIN_IN_THROUGH | !through) then
+      if isundefined(bank_request[b].access) then
         for i: BufferIndex do
           if !draining & !isundefined(buffer[b][i].row) then
             draining := true;
@@ -450,16 +442,11 @@ ruleset offer: 0..VECTOR_CODES; xfer: Xfer; xfer_row: Row; fill_data: Value do
             old_word := u.read_word;
           end;
           assert old_word = u.expect "update reads a stale word";
-          if through then
-            count := count + 1;
-            memory[b][u.row] := (old_word + 1) % VALUES;
-          else
-            assert !isundefined(u.index) "write-back buffer overflows";
-            if !(DRAIN_DROPS_MERGE & draining & drain_index = u.index) then
-              next_buffer[b][u.index].row := u.row;
-              next_buffer[b][u.index].word := (old_word + 1) % VALUES;
-              next_buffer[b][u.index].stale := false;
-            end;
+          assert !isundefined(u.index) "write-back buffer overflows";
+          if !(DRAIN_DROPS_MERGE & draining & drain_index = u.index) then
+            next_buffer[b][u.index].row := u.row;
+            next_buffer[b][u.index].word := (old_word + 1) % VALUES;
+            next_buffer[b][u.index].stale := false;
           end;
         end;
       end;
@@ -696,13 +683,13 @@ ruleset offer: 0..VECTOR_CODES; xfer: Xfer; xfer_row: Row; fill_data: Value do
           filled := filled + 1;
         end;
       end;
-      buffered := !isundefined(next_stage3[b].row)
-        & (next_stage3[b].hit | !isundefined(next_request[b].access));
+      -- Every update in T2 and T3 takes an entry, so both count against the depth
+      buffered := !isundefined(next_stage3[b].row);
       update_next := !isundefined(next_request[b].access)
         & next_request[b].access = ACCESS_ADD;
       hold_access[b] := filled > 0 | update_next | (buffered & !READ_PAST_T3);
-      hold_update[b] := update_next & !NO_ROOM_CHECK
-        & filled + (buffered ? 1 : 0) >= WB_DEPTH;
+      hold_update[b] := !NO_ROOM_CHECK
+        & filled + (buffered ? 1 : 0) + (update_next & !ROOM_IGNORES_T2 ? 1 : 0) >= WB_DEPTH;
     end;
 
     -- Registers take their next values

@@ -12,11 +12,13 @@ from indirect_loop import BANKS, GRANT_TO_DELIVERY, IROB_SLOTS, QUEUE_DEPTH, Ent
 ROWS = 256
 A_DEPTH = 10
 DELIVERY_DEPTH = 10
-WB_DEPTH = 4
+WB_DEPTH = 6
 
-# Write an update's result straight through in T3 when the slot is free; without it every
-# result is registered in the buffer and written from there in a later free slot
-THROUGH = True
+# The first buffer design wrote an update's result straight through in T3 when the slot
+# was free (THROUGH = True). The tile registers every result in the buffer instead and
+# writes it from there in a later free slot, so that no SRAM output reaches the SRAM's
+# write data in one cycle.
+THROUGH = False
 HALF = BANKS // 2
 
 # Workload of the bench: lane l starts row l, whose index and value rows begin
@@ -427,7 +429,7 @@ def main():
     verdict = "meets" if min([chosen] + seeds) >= goal else "misses"
     print(f"WB_DEPTH {args.depth}, {lanes} lanes, 2 staging rows: {chosen:.3f} updates "
           f"per lane cycle (seeds 2 to 4: {min(seeds):.3f} to {max(seeds):.3f}, "
-          f"bench workload: 0.821), {verdict} the goal of {goal}")
+          f"bench workload: 0.835), {verdict} the goal of {goal}")
     print(f"{time.time() - start:.1f} s")
     return 0 if verdict == "meets" else 1
 
