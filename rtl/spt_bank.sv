@@ -125,6 +125,19 @@ module spt_bank
     target = ({WB_DEPTH{match_ahead}} & update_target) | match | ({WB_DEPTH{~hit}} & free);
   end
 
+  // Pick the word that a hit forwards, the update in T3 taking precedence
+  logic [31:0] matched_word;
+  logic [31:0] forward_next;
+
+  always_comb begin
+    matched_word = '0;
+    for (int e = 0; e < WB_DEPTH; e++) begin
+      matched_word = matched_word | ({32{match[e]}} & entry_word[e]);
+    end
+  end
+
+  assign forward_next = match_ahead ? update_result : matched_word;
+
   // Carry the update into T3
   logic update_clk;
 
@@ -135,7 +148,10 @@ module spt_bank
     .gated_clk   (update_clk)
   );
 
+  logic [31:0] forward_word;
+
   always_ff @(posedge update_clk) begin
+    forward_word <= forward_next;
     update_hit <= hit;
     update_target <= target;
     update_row <= row;
@@ -144,18 +160,11 @@ module spt_bank
     update_max <= max;
   end
 
-  // Take the old word from the matching entry, and keep the select off the read data to the delivery buffer
-  logic [31:0] buffered_word;
+  // Take the old word from the forwarded copy, and keep the select off the read data to the delivery buffer
+  // The copy is loaded at the end of T2, so that the entry select stays off the update unit's path.
   logic [31:0] old_word;
 
-  always_comb begin
-    buffered_word = '0;
-    for (int e = 0; e < WB_DEPTH; e++) begin
-      buffered_word = buffered_word | ({32{update_target[e]}} & entry_word[e]);
-    end
-  end
-
-  assign old_word = update_hit ? buffered_word : read_data;
+  assign old_word = update_hit ? forward_word : read_data;
 
   spt_update_unit u_update (
     .read_data (old_word),
@@ -216,13 +225,14 @@ module spt_bank
   // an entry, since both go into the buffer.
   logic full_next;
 
+  // Count the update in T2 last, because the grant behind it arrives late
   always_comb begin
     int filled;
-    filled = int'(update_read) + int'(request_update);
+    filled = int'(update_read);
     for (int e = 0; e < WB_DEPTH; e++) begin
       filled = filled + int'(valid_next[e]);
     end
-    full_next = filled >= WB_DEPTH;
+    full_next = (filled >= WB_DEPTH) | (request_update & (filled >= WB_DEPTH - 1));
   end
 
   always_ff @(posedge clk) begin
@@ -262,9 +272,19 @@ module spt_bank
   );
 
   // Bank checks
+  logic [31:0] target_word;
+
+  always_comb begin
+    target_word = '0;
+    for (int e = 0; e < WB_DEPTH; e++) begin
+      target_word = target_word | ({32{update_target[e]}} & entry_word[e]);
+    end
+  end
+
   assert property (@(posedge clk) disable iff (rst) !(xfer_claim && request_valid));
   assert property (@(posedge clk) disable iff (rst) xfer_claim |-> !hold_access);
   assert property (@(posedge clk) disable iff (rst) $onehot0({enable, drain}));
+  assert property (@(posedge clk) disable iff (rst) update_write && update_hit |-> forward_word == target_word);
   assert property (@(posedge clk) disable iff (rst) drain == (!enable && entry_valid[0]));
   assert property (@(posedge clk) disable iff (rst)
     hold_access == (entry_valid != '0 || update_read || update_buffered));
