@@ -150,7 +150,10 @@ them the buffer run does not finish in five minutes. Lane credits are left to
 the message model. The model drains the lowest valid entry instead of keeping
 the entries in age order and shifting them, so the RTL's shift and its entry 0
 case are not model-checked, and neither are add and max as separate
-operations or the read data select to the delivery buffer.
+operations or the read data select to the delivery buffer. The model takes a
+hit's old word from its entry in T3, where the RTL loads a copy of it at the
+end of T2 (``forward_word``). An assertion in ``spt_bank`` holds the copy equal
+to the target entry in T3 in every bench run.
 
 The buffer run uses ``WB_DEPTH`` 3 so that its two rows never fill the
 buffer, and the read and fill faults below need a bank with entries while no
@@ -298,23 +301,22 @@ Results
 Run                           States      Rules fired  Time
 ============================  ==========  ===========  ======
 messages_link                    174,080      695,054    2 s
-messages_indirect              1,528,192    7,180,456   60 s
-messages_join                  1,528,192    8,212,800   60 s
-pipeline_data                  4,483,576   25,284,584  197 s
-pipeline_buffer                6,721,612   42,063,740  245 s
-pipeline_room                    206,828      698,876    6 s
-pipeline_order                 1,120,894    6,321,146  171 s
+messages_indirect              1,528,192    7,180,456   64 s
+messages_join                  1,528,192    8,212,800   62 s
+pipeline_data                  6,167,760   24,349,464  202 s
+pipeline_buffer                4,536,204   26,251,932  154 s
+pipeline_room                    202,444      523,564    5 s
+pipeline_order                 1,541,940    6,087,366  203 s
 ============================  ==========  ===========  ======
 
-The runs were made from an empty build folder with ``make -j2 model
-model-faults`` and two verifier threads each, so two runs shared the machine
-at a time, and the whole command took 9 min 40 s. Every run ends with no
-error. The buffer run is the closest to the limit of 300 s, because the
-waiting flit is part of its state. On a machine that also runs the flow it
-passes that limit and fails on the time-out, so run it there with
-``LIMIT=600``. Each of the twenty-one fault runs stops
+The runs were made from an empty build folder with ``make model
+model-faults LIMIT=900 THREADS=2`` on the registered write-back rules (commit
+ebbfdb1), while a placement and the bench's mutants ran on the machine. Every
+run ends with no error, and the queue proof passes. The pipeline runs are the
+closest to the limit of 300 s on a loaded machine, so run them there with a
+higher ``LIMIT``. Each of the twenty-one fault runs stops
 with the expected error, which shows that the checks can fail. The write-back
-buffer faults run on the scope of pipeline_buffer, and ``NO_ROOM_CHECK`` on
+buffer faults run on the scope of pipeline_buffer, and the two room faults on
 that of pipeline_room.
 
 ===============================  ================================================
