@@ -212,10 +212,12 @@ The bank works by these rules:
 - Result. An update in T3 writes its result into its entry at the end of T3.
   An update that matches no entry takes the lowest free one.
 - Hit. In T2, while the SRAM is read, the registered row of an update is
-  compared with every valid entry and with the row of the update in T3. In T3
-  the update unit takes its old word from the matching entry instead of the
-  SRAM output, and the result overwrites that entry. The select sits on the
-  update unit's input, never on the read data path to the delivery buffer.
+  compared with every valid entry and with the row of the update in T3. At
+  the end of T2 the matching entry's word, or the result of the update in T3
+  when that one matches, is copied into ``forward_word``. In T3 the update
+  unit takes its old word from that copy instead of the SRAM output, and the
+  result overwrites the matching entry. The select sits on the update unit's
+  input, never on the read data path to the delivery buffer.
 - Drain. In a cycle in which the request register holds nothing, the oldest
   entry is written to the SRAM. An entry that an update result overwrites in
   the same cycle stays valid with the new word.
@@ -263,7 +265,8 @@ Register                        Bits          Contents
 ``update_operand``              32            operand of the update in T3
 ``update_add``, ``update_max``  2             operation of the update in T3
 ``update_target``               ``WB_DEPTH``  entry that the result goes into, one-hot
-``update_hit``                  1             old word comes from ``update_target``
+``update_hit``                  1             old word comes from ``forward_word``
+``forward_word``                32            copy of the matching entry's word, loaded in T2
 ``drain``                       1             entry 0 is written to the SRAM
 ``hold_access``                 1             a valid entry, or an update in T2 or T3
 ``hold_update``                 1             valid entries plus the updates in T2 and T3 reach ``WB_DEPTH``
@@ -458,7 +461,10 @@ and the SRAM is written only from registers. The room rule counts the update
 in the request register as well, and ``WB_DEPTH`` goes from 4 to 6 to keep
 the update rate: the bench gives 0.835 for updates, with scatters at 0.940
 and gathers at 0.949 (bench ``workload``, commit 8a510f8), and the netlist
-grows to 136,981 cells (r17).
+grows to 136,981 cells (r17). r17's placement then showed two more paths,
+the update grant into the room count (-94.2 ps) and the entry select into the
+update unit (-36.4 ps). The grant now enters the room flag at its last term,
+and a hit's old word comes from ``forward_word`` (r18).
 
 The linear macros sit on a 2.16 um step in y, within 1.08 um of the vertical
 centre, because their M4 pins meet the M4 tracks only when the macro origin is
