@@ -202,3 +202,49 @@ waits for its bank's buffered updates has met a bank conflict under the
 6-cycle read limit. With the fix of finding 3 a read behind a single update
 stays at 6 cycles, and only a read behind back-to-back updates of its bank
 waits longer.
+
+Registered write-back review
+----------------------------
+
+The fourth change after freeze registers every update result in the
+write-back buffer and raises ``WB_DEPTH`` to 6 (specification, Update
+write-back buffer). A reviewer who had no part in it worked ten cases through
+the RTL cycle by cycle, with a bank testbench of its own against a reference
+memory (the eight cases, then 400 random rounds of updates, reads, writes,
+flits and resets on 1 to 10 rows, four seeds), and ran the bench and the
+models. Every case held: two and three updates of one row back to back, a
+second update after an idle slot, read and write after update, a flit against
+buffered entries, a full buffer under a bank conflict, a drain in the cycle in
+which a T3 result goes into entry 0, a hit on entry 1 while entry 0 drains,
+and a core reset with entries and updates in flight. The testbench caught
+three mutants (no shift hold on a drain, the room rule without the T2 update,
+the order hold without the T3 update), and so did the bench's ``updates`` run.
+
+==  ========  ================================================  ================================================  ==========================================
+#   Severity  Finding                                           Fix                                               Covered by
+==  ========  ================================================  ================================================  ==========================================
+1   high      Setup on the path that the change is for was not  Place the new RTL before calling the setup miss   r17 placed and after the tree, r18
+              shown. A bank-level synthesis gave about 92 ps    fixed.
+              back against r14's placed miss of 127.2 ps.
+2   low       The specification gave at least two cycles for a  State three cycles, and class an update in        specification, Update write-back buffer
+              read behind an update of its bank. The entry is   flight on the bank as a bank conflict for the
+              written at the end of T3 and drains one cycle     6-cycle read limit, because its write needs a
+              later, so the wait is three cycles and a gather   slot of that bank.
+              one cycle behind an update reaches its FIFO 8
+              cycles after issue.
+3   low       The ``updates`` run resets the tile into an       Compare each word after the reset with the        open: ``wb_reset_prefix`` in
+              update stream and then marks every stream word    prefixes of its update stream.                    ``signoff/pending``
+              unknown, so the rule that a word keeps the
+              result of a prefix of its updates is never
+              checked at the tile's ports.
+==  ========  ================================================  ================================================  ==========================================
+
+The room rule gives no credit for a drain in the cycle in which it is used.
+With that credit the update-path model gives 0.834 at depth 6 and 0.757 at
+depth 4, at the cost of one more late term into ``hold_update``, so it is kept
+as an option. Depth 5 would also meet the goal (0.776 to 0.783 over four
+seeds, 0.792 on the bench), so depth 6 is margin. The longest flit wait that
+the reviewer could construct is ``WB_DEPTH`` + 1 cycles, within the stated
+bound. The SRAM's write data now come only from the request register and
+entry 0.
+

@@ -219,7 +219,7 @@ four seeds), against 0.835 on the bench ``workload`` with the same RTL rules.
 Every result keeps an entry for at least one cycle, and the room rule counts
 the updates in T2 and T3 as entries, so a depth gives less than with
 write-through, which reached 0.810 at depth 4 and 0.862 at depth 6. Depth 5
-reaches the goal with less margin (0.783), and depth 1 lets only one update a
+reaches the goal with less margin (0.776 to 0.783 over four seeds), and depth 1 lets only one update a
 bank be in flight. The IROB of two vectors limits the rest. At depth 6 an IROB
 of three vectors gives 0.895 and of four 0.936, and depth 32 gives 0.930 with
 two vectors. With one staging row the feeder caps updates near 0.61 at any

@@ -273,9 +273,12 @@ Register                        Bits          Contents
 ==============================  ============  ==========================================================
 
 A read therefore never needs forwarding. Behind an update of its bank it waits
-until the update's entry has drained, at least two cycles, which happens only
-when gathers and updates are mixed. The indirect read latency stays at 5
-cycles without a conflict.
+until the update's entry has drained, at least three cycles, because the entry
+is written at the end of T3 and drains one cycle later. This happens only when
+gathers and updates are mixed, and it counts as a bank conflict, since the
+update's write needs a slot of that bank. A gather one cycle behind an update
+of its bank reaches its lane FIFO 8 cycles after issue. The indirect read
+latency stays at 5 cycles without a conflict.
 
 ``WB_DEPTH`` is a parameter of ``spt_pkg`` and is 6. The cycle model of the
 update path (see :doc:`models`) gives the update rate for each depth: 0.818
