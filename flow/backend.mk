@@ -1,5 +1,14 @@
 # Clock tree, routing and final stages
 
+# Legalization after placement
+# Placement leaves a free site beside every cell (PAD_SETTINGS). Later stages
+# legalize without it, so that repair and hold buffers take those sites. In
+# r17, with the padding kept, the legalization after the tree's repair moved
+# cells by 1.0 um on average and up to 36 um (HPWL +19%), and setup at SS
+# went from -0.4 ps after repair to -111.2 ps after it, with the register
+# clock arrivals spread from 391 to 609 ps.
+LATE_PAD_SETTINGS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0
+
 # Clock tree
 # The flow's own repair after the tree is skipped, because the port budgets
 # count from the built tree's mean arrival, so the SDC is sourced again first.
@@ -12,7 +21,7 @@ CTS_SETTINGS = \
 	CTS_CLUSTER_DIAMETER=30 \
 	TILE_CLOCK_WIRE_LENGTH=50 \
 	SETUP_SLACK_MARGIN=15 \
-	$(PAD_SETTINGS) \
+	$(LATE_PAD_SETTINGS) \
 	PRE_CTS_TCL=$(ROOT)/flow/cts_prepare.tcl \
 	POST_CTS_TCL=$(ROOT)/flow/cts_repair.tcl
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl constraints/spt_tile_func.sdc
@@ -24,7 +33,7 @@ CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair
 ROUTE_SETTINGS = \
 	SETUP_SLACK_MARGIN=15 \
 	SLEW_MARGIN=20 \
-	$(PAD_SETTINGS) \
+	$(LATE_PAD_SETTINGS) \
 	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_layers.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/route_report.tcl \
 	MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
@@ -83,7 +92,7 @@ route: grt swap
 	$(call run_stage,route,$(ROUTE_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS) $(DRT_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS) $(DRT_SETTINGS))
 
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(PAD_SETTINGS) $(DRT_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(PAD_SETTINGS) $(DRT_SETTINGS))
+	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(LATE_PAD_SETTINGS) $(DRT_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(LATE_PAD_SETTINGS) $(DRT_SETTINGS))
 	@cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 final: eco
