@@ -40,6 +40,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/stations.tcl scripts/bus_
 	flow/spare_cells.tcl flow/scan_enable_tree.tcl constraints/spt_tile_shift.sdc
 
 # Run a stage when the hash of its inputs differs from the one stored after its last good run.
+# Paths are hashed relative to the checkout, so a checkout elsewhere keeps the build.
 # RESTAMP=1 stores the new hash over an existing result instead, for use only
 # after a change to the hashing itself, when the stage inputs are unchanged.
 # $(1) stage, $(2) inputs, $(3) ORFS targets and settings, $(4) result that must exist,
@@ -47,7 +48,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/stations.tcl scripts/bus_
 define run_stage
 	@mkdir -p $(STAMPS)
 	@set -o pipefail; \
-	hash=$$(cd $(ROOT) && (sha256sum $(2) && echo "$(TILE_OUTLINE)" && echo "$(5)") | sha256sum | cut -c1-64) || exit 1; \
+	hash=$$(cd $(ROOT) && (sha256sum $(patsubst $(ROOT)/%,%,$(2)) && echo "$(TILE_OUTLINE)" && echo "$(subst $(ROOT)/,,$(5))") | sha256sum | cut -c1-64) || exit 1; \
 	if [ -f $(RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(4)"; \
 	elif [ -f $(RESULTS)/$(4) ] && [ "$(RESTAMP)" = 1 ]; then \
