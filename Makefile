@@ -123,6 +123,12 @@ hot-spot: activity
 	set -o pipefail; openroad -python -exit scripts/check_hot_spot.py $(RESULTS)/6_final.odb --sdc constraints/spt_tile_func.sdc \
 		--spef $(RESULTS)/6_final.spef --saif $(ACTIVITY) | tee $(CHECKS)/hot_spot.log
 
+# Power by unit at TT with the workload activity
+power: activity
+	@mkdir -p $(CHECKS)
+	set -o pipefail; POWER_SAIF=$(ACTIVITY) POWER_SPEF=$(RESULTS)/6_final.spef openroad -threads 4 \
+		-db $(RESULTS)/6_final.odb -exit scripts/power_by_unit.tcl | tee $(CHECKS)/power_by_unit.log
+
 # Switching activity of the bench's workload run, for the hot-spot map
 ACTIVITY := $(ROOT)/build/activity/workload.saif
 
@@ -135,7 +141,8 @@ $(ACTIVITY): $(VERILOG_FILES) design.json $(wildcard tb/*.sv) $(wildcard tests/c
 
 # Checks on the routed database that sign-off reads
 CHECKS := $(ROOT)/build/checks
-ROUTED_CHECKS := routed-floorplan routed-bus-plan clock-tree scan-sim-final xcheck vt-share hot-spot
+ROUTED_CHECKS := routed-floorplan routed-bus-plan clock-tree scan-sim-final xcheck vt-share hot-spot \
+	pin-order timing-model views-cases power
 
 .PHONY: routed-checks $(ROUTED_CHECKS)
 
