@@ -23,6 +23,15 @@ sdc = ["constraints/spt_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/spt_tile_shift.sdc"]
 
+# Bench build with observers bound into the units, for what the ports cannot show: the delivery
+# buffer's peak, the indirect read latency and the join loop. A flat netlist has no units to bind
+# to, so in the mutant runs these checks are absent and only the port checks judge.
+[[extra_bench]]
+top = "spt_tile_tb"
+files = ["tb/spt_noc_router_model.sv", "tb/spt_tile_observe.sv", "tb/spt_tile_tb.sv"]
+defines = ["SPT_TB_OBSERVE"]
+plusargs = ["+test=indirect", "+test=joins", "+test=workload"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

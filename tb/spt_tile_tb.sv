@@ -17,6 +17,15 @@ module spt_tile_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int RING_RESET_EDGES = 5;
 
+  // Latencies in core cycles
+  localparam int BCAST_LATENCY = 2;
+  localparam int INDIRECT_LATENCY = 5;
+  localparam int INDIRECT_LATENCY_LIMIT = 6;
+  localparam int JOIN_LOOP_CYCLES = 1;
+
+  // A bank's write-back buffer is empty after this many cycles without a new request
+  localparam int INDIRECT_QUIET_CYCLES = WB_DEPTH + 2;
+
   // Commands of the case files
   localparam logic [7:0] CMD_END = 8'h00;
   localparam logic [7:0] CMD_WRITE = 8'h01;
@@ -128,20 +137,32 @@ module spt_tile_tb;
   );
 
   // Reporting
+  bit latency_reported = 0;
+
   function automatic void finish_run();
-    int total = failures + router.failures;
+    int total;
     if (finished) return;
+    if (!latency_reported) begin
+      latency_reported = 1;
+      report_latency();
+    end
     finished = 1;
+    total = failures + router.failures;
     $display("FIGURE cycles %0d", core_cycles);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d checks failed in %s", total, test_name);
     $finish(0);
   endfunction
 
-  function automatic void fail(input string message);
+  function automatic void count_failure(input string message);
     if (finished) return;
     $display("BENCH FAIL: %0t: %s", $time, message);
     failures++;
+  endfunction
+
+  function automatic void fail(input string message);
+    if (finished) return;
+    count_failure(message);
     if (failures + router.failures >= 20) begin
       $display("tb: too many failures, stopping");
       finish_run();
@@ -183,20 +204,59 @@ module spt_tile_tb;
     finish_run();
   end
 
-  // Broadcast stations: out equals in two cycles earlier
-  logic [128:0] bcast_history [2];
-  int           bcast_edges = 0;
+  // Broadcast stations
+  // In every cycle, valid or not, bcast_out must equal bcast_in BCAST_LATENCY cycles earlier. Only
+  // the first difference is printed, so that the beat latency still shows in a failing run. A beat
+  // counts from the cycle in which it is on bcast_in to the cycle in which it is on bcast_out, and
+  // is matched by its data, so a lost or repeated beat shows too.
+  logic [128:0] bcast_history [BCAST_LATENCY];
+  longint       bcast_edge = 0;
+  int           bcast_differences = 0;
+  longint       bcast_sent_cycle [$];
+  logic [127:0] bcast_sent_data [$];
+  int           bcast_beats = 0;
+  int           bcast_latency_min = 0;
+  int           bcast_latency_max = 0;
 
+  // Record the inputs and each valid beat
   always @(posedge clk_core) begin
-    bcast_history[1] = bcast_history[0];
+    for (int i = BCAST_LATENCY - 1; i > 0; i--) bcast_history[i] = bcast_history[i - 1];
     bcast_history[0] = {bcast_in_valid, bcast_in_data};
-    if (bcast_edges < 2) bcast_edges++;
+    if (bcast_in_valid === 1'b1) begin
+      bcast_sent_cycle.push_back(bcast_edge);
+      bcast_sent_data.push_back(bcast_in_data);
+    end
+    bcast_edge++;
   end
 
+  // Compare the output with the delayed input
   always @(negedge clk_core) begin
-    if (bcast_edges >= 2 && {bcast_out_valid, bcast_out_data} !== bcast_history[1])
-      fail($sformatf("bcast_out valid %b data %032x, expected valid %b data %032x", bcast_out_valid,
-                     bcast_out_data, bcast_history[1][128], bcast_history[1][127:0]));
+    if (bcast_edge >= BCAST_LATENCY && {bcast_out_valid, bcast_out_data} !== bcast_history[BCAST_LATENCY - 1]) begin
+      if (bcast_differences == 0)
+        fail($sformatf("bcast_out valid %b data %032x, expected valid %b data %032x", bcast_out_valid,
+                       bcast_out_data, bcast_history[BCAST_LATENCY - 1][128], bcast_history[BCAST_LATENCY - 1][127:0]));
+      bcast_differences++;
+    end
+  end
+
+  // Match each output beat and measure its latency
+  always @(negedge clk_core) begin
+    int latency;
+    if (bcast_edge >= BCAST_LATENCY && bcast_out_valid === 1'b1) begin
+      if (bcast_sent_cycle.size() == 0) begin
+        fail($sformatf("bcast_out valid with data %032x and no beat waiting", bcast_out_data));
+      end else begin
+        latency = int'(bcast_edge - bcast_sent_cycle.pop_front());
+        if (bcast_out_data !== bcast_sent_data.pop_front())
+          fail($sformatf("bcast_out data %032x is not the oldest beat waiting", bcast_out_data));
+        if (bcast_beats == 0 || latency < bcast_latency_min) bcast_latency_min = latency;
+        if (latency > bcast_latency_max) bcast_latency_max = latency;
+        bcast_beats++;
+        if (latency != BCAST_LATENCY)
+          fail($sformatf("broadcast beat took %0d cycles from bcast_in to bcast_out, expected %0d",
+                         latency, BCAST_LATENCY));
+      end
+    end
   end
 
   // Broadcast source: beats from the image, a row ends at bit 128
@@ -222,24 +282,221 @@ module spt_tile_tb;
   end
 
   // Delivery buffer occupancy
-  // The bench drives and checks only the ports, and sign-off builds must not reach inside the
-  // design, so the peek at the delivery buffer is built only with +define+SPT_TB_OBSERVE. It
-  // shows that a run really fills the buffer while a vector waits to be taken.
+  // The bench drives and checks only the ports. A build with +define+SPT_TB_OBSERVE, which the
+  // extra bench of signoff/spt_tile.toml sets, also reads the observers that tb/spt_tile_observe.sv
+  // binds into the units, for the delivery buffer's peak, the indirect read latency and the join
+  // loop. A run really fills the delivery buffer while a vector waits to be taken.
   bit delivery_window = 0;
   int delivery_peak = 0;
   int delivery_waits = 0;
 
 `ifdef SPT_TB_OBSERVE
+  bit observed = 0;
+
+  // Check the observers once they are bound
+  initial begin
+    #1;
+    observed = spt_observe_pkg::all_bound();
+    if (observed)
+      $display("tb: observers bound in the stream engine, the banked scratchpad and %0d lanes", LANES);
+    else if (spt_observe_pkg::none_bound())
+      $display("tb: no observer is bound, because this build has no unit hierarchy: the delivery buffer, indirect latency and join loop are not checked");
+    else
+      fail($sformatf("observers bound in %0d stream engines, %0d banked scratchpads and %0d lanes",
+                     spt_observe_pkg::stream_bound, spt_observe_pkg::spad_bound, spt_observe_pkg::lane_bound));
+  end
+
   always @(negedge clk_core) begin
-    if (delivery_window) begin
-      if (int'(dut.u_spad.u_delivery.count) > delivery_peak) delivery_peak = int'(dut.u_spad.u_delivery.count);
-      if (dut.u_spad.u_delivery.full && dut.u_spad.vector_valid) delivery_waits++;
+    if (observed && delivery_window) begin
+      if (spt_observe_pkg::delivery_count > delivery_peak) delivery_peak = spt_observe_pkg::delivery_count;
+      if (spt_observe_pkg::delivery_full && spt_observe_pkg::spad_vector_valid) delivery_waits++;
     end
   end
 `endif
 
+  // Indirect read latency, issue to lane FIFO
+  // A vector counts from the cycle in which it leaves the issue register to the first cycle in
+  // which its entries are in the A FIFOs of all its lanes. It counts as free of conflicts when its
+  // reads go to distinct banks, nothing else was taken or in flight for INDIRECT_QUIET_CYCLES
+  // before it, and no fill or drain flit reached the banks until it was delivered.
+  int indirect_vectors = 0;
+  int indirect_clean = 0;
+  int indirect_latency_min = 0;
+  int indirect_latency_max = 0;
+  int indirect_clean_min = 0;
+  int indirect_clean_max = 0;
+
+  // Join loop, step to step with both heads waiting
+  int join_steps = 0;
+  int join_intervals = 0;
+  int join_interval_max = 0;
+
+`ifdef SPT_TB_OBSERVE
+  longint           observe_cycle = 0;
+  longint           vector_cycle [$];
+  logic [LANES-1:0] vector_lanes [$];
+  bit               vector_quiet [$];
+  bit               vector_reads [$];
+  longint           last_take_cycle = -1000;
+  longint           last_flit_cycle = -1000;
+
+  always @(negedge clk_core) begin
+    if (observed) watch_indirect();
+    observe_cycle++;
+  end
+
+  function automatic void watch_indirect();
+    logic [LANES-1:0] lanes;
+    logic [LANES-1:0] written;
+    logic [BANKS-1:0] banks;
+    bit               distinct;
+    bit               path_empty;
+    int               latency;
+
+    // Note the last fill or drain flit
+    if (spt_observe_pkg::flit_valid === 1'b1) last_flit_cycle = observe_cycle;
+
+    // Clear the vectors in flight at a reset
+    if (spt_observe_pkg::spad_reset === 1'b1) begin
+      vector_cycle.delete();
+      vector_lanes.delete();
+      vector_quiet.delete();
+      vector_reads.delete();
+      return;
+    end
+
+    // Deliver the oldest vector once all its lanes take their entries
+    written = spt_observe_pkg::a_fifo_write;
+    if (vector_cycle.size() != 0 && (written & vector_lanes[0]) == vector_lanes[0]) begin
+      latency = int'(observe_cycle + 1 - vector_cycle[0]);
+      if (vector_reads[0]) begin
+        if (indirect_vectors == 0 || latency < indirect_latency_min) indirect_latency_min = latency;
+        if (latency > indirect_latency_max) indirect_latency_max = latency;
+        indirect_vectors++;
+      end
+      if (vector_reads[0] && vector_quiet[0] && last_flit_cycle < vector_cycle[0]) begin
+        if (indirect_clean == 0 || latency < indirect_clean_min) indirect_clean_min = latency;
+        if (latency > indirect_clean_max) indirect_clean_max = latency;
+        indirect_clean++;
+        if (latency != INDIRECT_LATENCY)
+          fail($sformatf("indirect read without a conflict took %0d cycles from issue to the lane FIFOs, expected %0d (limit %0d)",
+                         latency, INDIRECT_LATENCY, INDIRECT_LATENCY_LIMIT));
+      end
+      void'(vector_cycle.pop_front());
+      void'(vector_lanes.pop_front());
+      void'(vector_quiet.pop_front());
+      void'(vector_reads.pop_front());
+    end
+
+    // Record a vector as the issue register hands it over
+    if (spt_observe_pkg::issue_take !== 1'b1) return;
+    lanes = spt_observe_pkg::issue_read | spt_observe_pkg::issue_term;
+    if (lanes != 0) begin
+      banks = '0;
+      distinct = 1;
+      for (int j = 0; j < LANES; j++) begin
+        if (spt_observe_pkg::issue_read[j]) begin
+          if (banks[spt_observe_pkg::issue_bank[j]]) distinct = 0;
+          banks[spt_observe_pkg::issue_bank[j]] = 1'b1;
+        end
+      end
+      path_empty = vector_cycle.size() == 0 && observe_cycle - last_take_cycle > INDIRECT_QUIET_CYCLES;
+      vector_cycle.push_back(observe_cycle);
+      vector_lanes.push_back(lanes);
+      vector_quiet.push_back(distinct && path_empty);
+      vector_reads.push_back(spt_observe_pkg::issue_read != 0);
+    end
+    last_take_cycle = observe_cycle;
+  endfunction
+
+  // Join loop from each lane's FIFO write and pop ports
+  // After a step, a lane whose two FIFOs still hold entries and whose result path is free must
+  // step again in the next cycle. An interval counts only while both heads kept waiting.
+  int     a_entries [LANES];
+  int     b_entries [LANES];
+  bit     join_waiting [LANES];
+  longint join_last_step [LANES];
+
+  always @(negedge clk_core) begin
+    if (observed) for (int j = 0; j < LANES; j++) watch_lane(j);
+  end
+
+  function automatic void watch_lane(input int j);
+    int interval;
+    bit step = spt_observe_pkg::step[j];
+
+    // Empty the model at a lane reset
+    if (spt_observe_pkg::lane_reset[j] === 1'b1) begin
+      a_entries[j] = 0;
+      b_entries[j] = 0;
+      join_waiting[j] = 0;
+      return;
+    end
+
+    // Time the step against the last one
+    if (step && (a_entries[j] == 0 || b_entries[j] == 0))
+      fail($sformatf("lane %0d stepped with %0d A and %0d B entries", j, a_entries[j], b_entries[j]));
+    if (step) begin
+      join_steps++;
+      if (join_waiting[j]) begin
+        interval = int'(observe_cycle - join_last_step[j]);
+        join_intervals++;
+        if (interval > join_interval_max) join_interval_max = interval;
+        if (interval != JOIN_LOOP_CYCLES)
+          fail($sformatf("lane %0d took %0d cycles from a step to the next with both heads waiting, expected %0d",
+                         j, interval, JOIN_LOOP_CYCLES));
+      end
+      join_last_step[j] = observe_cycle;
+      join_waiting[j] = 1;
+    end else if (a_entries[j] == 0 || b_entries[j] == 0 || !spt_observe_pkg::result_free[j]) begin
+      join_waiting[j] = 0;
+    end
+
+    // Count this cycle's writes and pops
+    a_entries[j] += int'(spt_observe_pkg::a_fifo_write[j]) - int'(spt_observe_pkg::a_pop[j]);
+    b_entries[j] += int'(spt_observe_pkg::b_fifo_write[j]) - int'(spt_observe_pkg::b_pop[j]);
+  endfunction
+`endif
+
+  function automatic string cycle_span(input int low, input int high);
+    if (low == high && high == 1) return "1 cycle";
+    if (low == high) return $sformatf("%0d cycles", high);
+    return $sformatf("%0d to %0d cycles", low, high);
+  endfunction
+
+  function automatic void report_latency();
+    if (bcast_beats != 0)
+      $display("tb: broadcast latency %s from bcast_in to bcast_out over %0d beats",
+               cycle_span(bcast_latency_min, bcast_latency_max), bcast_beats);
+    if (bcast_differences > 1)
+      count_failure($sformatf("bcast_out differed from bcast_in %0d cycles earlier in %0d cycles", BCAST_LATENCY,
+                              bcast_differences));
+    if (bcast_sent_cycle.size() > BCAST_LATENCY)
+      count_failure($sformatf("%0d broadcast beats never reached bcast_out", bcast_sent_cycle.size()));
+`ifdef SPT_TB_OBSERVE
+    if (indirect_vectors != 0) begin
+      $display("tb: indirect read latency %s from issue to the lane FIFOs without a bank conflict (limit %0d), %0d of %0d vectors free of conflicts",
+               cycle_span(indirect_clean_min, indirect_clean_max), INDIRECT_LATENCY_LIMIT, indirect_clean,
+               indirect_vectors);
+      $display("tb: indirect read latency %s over all vectors", cycle_span(indirect_latency_min, indirect_latency_max));
+      if (indirect_clean == 0) count_failure("no indirect vector went through without a conflict, so the latency was not measured");
+    end
+    if (vector_cycle.size() != 0)
+      count_failure($sformatf("%0d indirect vectors were never delivered to the lane FIFOs", vector_cycle.size()));
+    if (join_steps != 0) begin
+      $display("tb: join loop %s from a step to the next with both heads waiting, over %0d of %0d steps",
+               cycle_span(1, join_interval_max), join_intervals, join_steps);
+      if (join_intervals == 0) count_failure("no lane stepped twice with both heads waiting, so the join loop was not measured");
+    end
+`endif
+  endfunction
+
   task automatic report_delivery();
 `ifdef SPT_TB_OBSERVE
+    if (!observed) begin
+      $display("tb: %0t: delivery buffer occupancy not observed, no observer is bound", $time);
+      return;
+    end
     $display("tb: %0t: delivery buffer peak %0d of %0d entries, full with a vector waiting in %0d cycles",
              $time, delivery_peak, DELIVERY_DEPTH, delivery_waits);
     if (delivery_peak != DELIVERY_DEPTH || delivery_waits == 0)
