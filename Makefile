@@ -42,7 +42,8 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/stations.tcl scripts/bus_
 # Run a stage when the hash of its inputs differs from the one stored after its last good run.
 # Paths are hashed relative to the checkout, so a checkout elsewhere keeps the build.
 # RESTAMP=1 stores the new hash over an existing result instead, for use only
-# after a change to the hashing itself, when the stage inputs are unchanged.
+# after a change to the hashing itself, or to a setting that only a check
+# reads, when no stage would build anything different.
 # $(1) stage, $(2) inputs, $(3) ORFS targets and settings, $(4) result that must exist,
 # $(5) cell list that the stage may not use, hashed with the inputs
 define run_stage
