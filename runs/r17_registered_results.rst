@@ -1,0 +1,102 @@
+r17 and r18: registered update results, and legalization without padding
+=========================================================================
+
+r14 missed setup at SS on every bank's write-through path, from the SRAM
+output through the update unit into the SRAM's write data in one cycle. r17
+took the RTL that registers every update result in the write-back buffer
+(``WB_DEPTH`` 6, commit 8a510f8) through the clock tree in the main build
+folder, with the new global-route reservations of commit ebbfdb1. r18 took
+the two fixes that r17's placement called for (commit 4f76fd2) and the
+legalization change that r17's clock tree called for (commit 555a302) through
+global route, in a build folder of its own. Both ran at ``NUM_CORES=8``.
+
+Synthesis
+---------
+
+=========  ========  =======  ==========================================
+Run        Cells     u_spad   Change
+=========  ========  =======  ==========================================
+r14        132,534   54,508   write-through, ``WB_DEPTH`` 4
+r17        136,981   58,955   every result registered, ``WB_DEPTH`` 6
+r18        138,746   60,720   late room term, ``forward_word``
+=========  ========  =======  ==========================================
+
+Placement
+---------
+
+r17's placement missed setup by 94.2 ps (TNS -2.31 ns), against r14's
+127.2 ps. The write-through path was gone. Two new paths led:
+
+.. code-block:: text
+
+   u_stream/u_fill_drain/u_station/head_valid ... u_irob/gen_arbiter[0] ... u_spad/gen_bank[0].u_bank/hold_update/D  -94.17
+   u_spad/gen_bank[3].u_bank/update_target[2] ... u_update ... gen_entry[4].stored_word[28]/D                        -36.44
+   u_spad/gen_bank[3].u_bank/u_ram/u_macro/rd_out[11] ... u_update ... gen_entry[3].stored_word[12]/D                -30.48
+
+The first path carried the IROB's update grant into the adder that counts
+the buffer's entries, so the grant now enters the room flag at its last term.
+The second spent 170 ps in the buffer tree that takes ``update_target`` to
+the 32 bits of the six-entry select ahead of the update unit. A hit's old word
+now comes from ``forward_word``, which is loaded at the end of T2 from the
+matching entry or from the update in T3, so the select stays off the update
+unit's path. r18's placement then read -138.5 ps (TNS -18.15 ns) on the SRAM
+output through the update unit into ``forward_word`` and the entries, with
+ideal clocks. This is the path that r16 also showed, but here it ends on
+registers, and after the tree the SRAM clocks arrive ahead of them.
+
+Clock tree
+----------
+
+r17's repair after the tree reached -0.4 ps of setup (the repair aims at
++15 ps). Hold repair followed, and the final legalization, with one free site
+kept beside every cell, then moved cells by 1.0 um on average and up to 36 um:
+
+.. code-block:: text
+
+   total displacement     156254.4 u
+   average displacement        1.0 u
+   max displacement           36.0 u
+   delta HPWL                   19 %
+   After the tree, slow corner: setup -111.2 ps, hold -0.7 ps
+
+The worst paths ran from the lanes' A FIFO head registers, behind their clock
+gate, into ``read_select``. The launch clock arrived at 516.1 ps and the
+capture clock at 410.8 ps, and the register clock arrivals spread from 391 to
+609 ps. From the tree stage on, legalization now runs without the padding
+(``LATE_PAD_SETTINGS``), so new cells take the free sites that placement left.
+r18 with that change:
+
+==============================  ===============  ===============
+After the tree                  r17              r18
+==============================  ===============  ===============
+setup repair, end               -0.4 ps          -12.1 ps
+hold buffers                    1,151            6,535
+legalization, mean / max move   1.0 / 36.0 um    0.1 / 23.0 um
+legalization, HPWL              +19%             +1%
+setup at SS                     -111.2 ps        -12.6 ps
+hold at SS / FF                 -0.7 / -1.3 ps   -0.5 / -1.4 ps
+==============================  ===============  ===============
+
+r18 places at 65.6% of the core, above the floorplan check's 65%, which is
+now 66%. Every other floorplan item passes on r18's placed database, with
+the longest scan chain at 492 flops.
+
+Global route
+------------
+
+With the reservations of r12 (0.60 of M2, 0.45 of M3), r14's global route had
+not removed its overflow after three rounds of 30 extra iterations. On r14's
+clock-tree database, in bounded runs of global route alone:
+
+==========================  ===================  =================
+M2, M3, M4, above           Overflow after       Run time
+==========================  ===================  =================
+0.60, 0.45, 0.25, 0.15      not done at 5 its    stopped at 8 min
+0.30, 0.25, 0.20, 0.10      8                    55 s
+0.45, 0.35, 0.20, 0.10      34 after 10 its      2 min 8 s
+0.50, 0.40, 0.15, 0.05      14 after 10 its      2 min 58 s
+==========================  ===================  =================
+
+The last set keeps the most of M2 and M3 for pin access and left its
+overflow on one column of gcells at x 147 um, y 49 to 58 um, east of the
+keep-out's south-west corner room, so it is the flow's setting now.
