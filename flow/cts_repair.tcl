@@ -62,8 +62,8 @@ proc buffer_pins {inst} {
 }
 
 # Hang each SRAM clock pin on the register tree
-# Each macro gets a buffer of its own, of the leaf buffer's cell, fed one tree
-# level above the leaf buffer of its nearest register. A net that runs down a
+# Each macro gets a buffer of its own, of the leaf buffer's cell, fed two tree
+# levels above the leaf buffer of its nearest register. A net that runs down a
 # channel, up to 45 um, gets triple width and spacing to cut the pin's slew
 # (64.4 ps at TT in r05 with double). The linear macros have a register within
 # 5 um, so their nets keep the default rule.
@@ -124,15 +124,22 @@ foreach entry $::tile_sram_clocks {
   lassign $best register_pin register_x register_y
   set leaf [$register_pin getNet]
 
-  # Find the leaf buffer and the level above it
+  # Find the leaf buffer and go two levels above it
+  # The SRAM clock then arrives about two buffers ahead of the registers. In
+  # r18, with one level, the SRAM outputs through the update unit missed setup
+  # by 23.8 ps after the tree and 43.5 ps at global route, while the register
+  # to SRAM input paths kept 257.7 ps of setup slack.
   set leaf_buffer [driver_buffer $leaf]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set feed $leaf
   if {$leaf_buffer ne ""} {
     set master [$leaf_buffer getMaster]
     set feed [[dict get [buffer_pins $leaf_buffer] input] getNet]
-    set upper_buffer [driver_buffer $feed]
-    if {$upper_buffer ne ""} {
+    for {set level 0} {$level < 2} {incr level} {
+      set upper_buffer [driver_buffer $feed]
+      if {$upper_buffer eq ""} {
+        break
+      }
       set feed [[dict get [buffer_pins $upper_buffer] input] getNet]
     }
   }
