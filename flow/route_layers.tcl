@@ -18,3 +18,14 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.05
 puts "Global route: signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER),\
   clock from $::env(MIN_CLK_ROUTING_LAYER), capacity adjustment M2 0.50, M3 0.40, M4 0.15, above 0.05"
+
+# Repair only setup at global route
+# At r18's global route, hold repair kept adding one buffer an iteration for a
+# scan input of the linear scratchpad's write data whose driver also feeds
+# setup-critical logic. It inserted 1,380 buffers with its TNS held at
+# -15.7 ps and had not ended after 10 minutes. Hold is repaired after the
+# tree, and again by the ECO on the routed database.
+rename ::repair_timing_helper ::tile_repair_timing_helper
+proc ::repair_timing_helper {args} {
+  ::tile_repair_timing_helper -setup {*}$args
+}
