@@ -220,11 +220,11 @@ module spt_bank
     assign entry_word[e] = stored_word;
   end
 
-  // Decide the next cycle's drain and room from the next state. A flit claims only a clean
-  // bank, so it needs no term of its own here. The updates in T2 and T3 each count as an
-  // entry, since both go into the buffer. The update that the arbiter grants in this cycle
-  // is the next cycle's T2 update, so its term is added after the register, to keep the
-  // late grant off the room count.
+  // Decide the next cycle's macro access and holds from the next state. A flit claims only a
+  // clean bank, so it needs no term of its own here. The updates in T2 and T3 each count as
+  // an entry, since both go into the buffer. The update that the arbiter grants in this
+  // cycle is the next cycle's T2 update, so its room term is added after the register, to
+  // keep the late grant off the room count.
   logic full_next;
   logic tight_next;
   logic room_full;
@@ -245,19 +245,20 @@ module spt_bank
       update_write <= 1'b0;
       drain <= 1'b0;
       entry_valid <= '0;
+      hold_access <= 1'b0;
       room_full <= 1'b0;
       room_tight <= 1'b0;
     end else begin
       update_write <= update_read;
       drain <= ~request_valid & valid_next[0];
       entry_valid <= valid_next;
+      hold_access <= (|valid_next) | request_update | update_read;
       room_full <= full_next;
       room_tight <= tight_next;
     end
   end
 
-  // Hold the arbiter from registers only
-  assign hold_access = (|entry_valid) | update_read | update_write;
+  // Hold updates from registers only
   assign hold_update = room_full | (update_read & room_tight);
 
   // Drive the macro from the request register or entry 0
