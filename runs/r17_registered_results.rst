@@ -100,3 +100,34 @@ M2, M3, M4, above           Overflow after       Run time
 The last set keeps the most of M2 and M3 for pin access and left its
 overflow on one column of gcells at x 147 um, y 49 to 58 um, east of the
 keep-out's south-west corner room, so it is the flow's setting now.
+
+r18's own global route, with the flow's pin access ahead of it, needed 21
+extra iterations (9 min 33 s) to reach zero overflow, with 57.5% of M2 and
+55.5% of M3 in use. Setup repair with global-route parasitics started at
+-113.6 ps on bank 9's ``hold_update``, still at the end of the path from the
+fill station through the IROB arbiter, and stopped at -41.8 ps on bank 11's
+SRAM output through the update unit into an entry. Hold repair then added one
+buffer an iteration for a scan input of the linear scratchpad's write data
+(``u_stream/u_linear/gen_macro[0].write_data[81]``, -8.1 ps), reached 1,380
+buffers with its TNS held at -15.7 ps, and was stopped. Global route now
+repairs setup only, since the tree stage and the ECO repair hold.
+
+r19: room flags and SRAM clocks
+-------------------------------
+
+r19 (commit bb2a909) registered the room count without the grant, in two
+flags, and added the T2 update after them, made ``hold_access`` from the
+valid bits and the T2 and T3 flags after the registers, and fed each SRAM's
+clock buffer two tree levels above the leaf of its nearest register instead
+of one, because the register to SRAM input paths had 257.7 ps of setup slack
+after r18's tree. Placement improved to -12.0 ps (TNS -0.11 ns). After the
+tree, however, the fill station's head clock gate enable, which waits for its
+8 banks to hold no access, missed by 276.1 ps, and repair stopped at -60.9 ps:
+
+.. code-block:: text
+
+   0* | ... | -276.106 | -25912.5 | -125753.3 | 2301 | u_stream/u_fill_drain/u_station/u_head_gate/u_icg/ENA
+ 752* | ... |  -60.897 |  -6502.7 |  -41812.2 | 2301 | u_stream/u_fill_drain/u_station/u_head_gate/u_icg/ENA
+
+r19 was stopped there, and ``hold_access`` is a register again (commit
+7885a1a, r20).
