@@ -753,6 +753,9 @@ EXTREME_WORDS = (0x7FFF_FFFF, 0x8000_0000, 0xFFFF_FFFF, 0x0000_0000, 0x7FFF_8000
                  0x0000_7FFF, 0xFFFF_8000, 0x7FFF_FFF0, 0x8000_0010)
 
 
+BANK_COUNT = 16
+
+
 def word_index(bank, row, upper=0):
     return (upper << 12) | (row << 4) | bank
 
@@ -888,16 +891,17 @@ def repeat_rows(generator):
     return rows
 
 
-def bank_rows():
-    """Distinct rows of bank 5 from four lanes, with hits and conflicts from the other two."""
+def bank_rows(bank):
+    """Distinct rows of one bank from four lanes, with hits and conflicts from the other two."""
     rows = []
+    neighbour = (bank + 1) % BANK_COUNT
     for lane in range(LANES):
         if lane < 4:
-            rows.append([word_index(5, 10 * lane + step) for step in range(10)])
+            rows.append([word_index(bank, 10 * lane + step) for step in range(10)])
         elif lane == 4:
-            rows.append([word_index(5 if step % 2 == 0 else 6, 48 + step) for step in range(10)])
+            rows.append([word_index(bank if step % 2 == 0 else neighbour, 48 + step) for step in range(10)])
         else:
-            rows.append([word_index(5, step) for step in range(10)])
+            rows.append([word_index(bank, step) for step in range(10)])
     return rows + [list(reversed(row)) for row in rows]
 
 
@@ -922,9 +926,9 @@ def updates_repeats(case, checks):
     case.drain_check(True, 0, 64)
 
 
-def updates_bank(case, checks):
-    case.say("updates: distinct rows of bank 5 from four lanes, conflicts from two")
-    rows = with_values(case.random, bank_rows())
+def updates_bank(case, checks, bank):
+    case.say("updates: distinct rows of bank %d from four lanes, conflicts from two" % bank)
+    rows = with_values(case.random, bank_rows(bank))
     layout = Layout(case)
     stream = layout.rows(rows)
     check = layout.check(touched(rows))
@@ -1099,7 +1103,10 @@ def case_updates():
     case.fill(True, 0, pack_words(image))
 
     updates_repeats(case, checks)
-    updates_bank(case, checks)
+    # Fill every bank's write-back buffer up to its room limit in turn
+    for bank in range(BANK_COUNT):
+        updates_bank(case, checks, bank)
+        checks.drain()
     updates_boundaries(case, checks)
     checks.drain()
 
