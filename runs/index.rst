@@ -49,6 +49,15 @@ r14     6        place  -127.2      -14.48    n/a        n/a    n/a       not ro
 r14     6        cts    -157.8      n/a       n/a        -2.8   n/a       not routed  n/a
 r14     6        grt    n/a         n/a       n/a        n/a    stopped   not routed  n/a
 r16     6        place  -167.3      -37.14    n/a        n/a    n/a       not routed  29,455, 65%
+r17     6        place  -94.2       -2.31     n/a        n/a    n/a       not routed  29,660, 65%
+r17     6        cts    -111.2      n/a       n/a        -1.3   n/a       not routed  n/a
+r18     6        place  -138.5      -18.15    n/a        n/a    n/a       not routed  29,970, 66%
+r18     6        cts    -12.6       n/a       n/a        -1.4   n/a       not routed  n/a
+r18     6        grt    -41.8 (3)   n/a       n/a        n/a    0         not routed  n/a
+r19     6        place  -12.0       -0.115    n/a        n/a    n/a       not routed  n/a
+r19     6        cts    -60.9 (3)   n/a       n/a        n/a    n/a       not routed  n/a
+r20     6        place  -41.7       -0.546    n/a        n/a    n/a       not routed  30,026, 66%
+r20     6        cts    -1.3        n/a       n/a        -2.6   n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -56,7 +65,8 @@ route after r07's machine was shut down. r10's hold at global route is the
 figure before hold repair, during which r10 was stopped. (1) router violations
 after the first pass of detailed route; r09 was stopped there, and r12 stops
 there by setting. (2) r12's routed figures are from extracted parasitics,
-hold at FF with 236 failing endpoints, before any ECO.
+hold at FF with 236 failing endpoints, before any ECO. (3) the worst slack when the
+stage's repair was stopped.
 
 Records of the runs that decided something:
 
@@ -72,6 +82,7 @@ Records of the runs that decided something:
 - :doc:`r12_first_gds`
 - :doc:`r13_pin_access` (r13 and r13b)
 - :doc:`r14_write_back`
+- :doc:`r17_registered_results` (r17 to r20)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r12, which

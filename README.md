@@ -12,65 +12,68 @@ configures the tile. The tile is implemented flat in ASAP7 at 909 ps
 
 ![Placed tile](doc/images/placement.png)
 
-The picture shows the cells of r14's placed database on the
-264 x 176 um outline: banks (grey, eight in the north row, six in the south
-row and two east of the keep-out), linear macros (grey, west), NoC port
-(orange), stream engine (green), lanes (blue), banked scratchpad logic (red),
-the monitor keep-out with its corner rooms and the blocked bank channels
-(hatched). It is made by `scripts/dump_placement.py` and
-`scripts/layout_picture.py`.
+The picture shows the cells of r20's placed database on the 264 x 176 um
+outline: banks (grey, eight in the north row, six in the south row and two
+east of the keep-out), linear macros (grey, west), NoC port (orange), stream
+engine (green), lanes (blue), banked scratchpad logic (red), and the monitor
+keep-out with its corner rooms and the blocked bank channels (hatched). No
+routed layout of the current RTL exists yet, so the picture is a placement. It
+is made by `scripts/dump_placement.py` and `scripts/layout_picture.py`.
 
 ## Status
 
-The tile is not signed off. The RTL has changed since freeze, for the locked
-goals on indirect writes and updates: each lane context stages two rows per
-stream, and each bank has a write-back buffer of four entries for atomic
-updates (see the change record in `doc/specification.rst`). The outline stays
-at 264.06 x 176.04 um (46,485 um2). Function, coverage and mutants pass on the
-new RTL, and the models of the buffer pass with a fault run for each rule.
+The tile is not signed off, and no release has been made. The figures below
+come from commit 7885a1a (RTL and flow) unless a row names another run.
 
-The floorplan was revised with it: banks 14 and 15 stand beside the monitor
-keep-out, so the hottest window lies next to it with a clear lead, the
-keep-out corners have free squares for the wires that detour round it, 1,288
-tied spare cells are spread over the tile, scan enable gets its buffer tree
-before placement ends, and the tile has 56 scan chains. Run r14 took this
-design through placement and the clock tree. Its placement passes every
-floorplan, bus-plan and hot-spot check, but setup misses at SS on the banks'
-write-through path (SRAM output through the update unit back to the SRAM's
-write data), and global route did not remove its overflow in three rounds of
-extra iterations (see `runs/r14_write_back.rst`).
+The RTL changed after freeze for the locked goals on indirect writes and
+updates: each lane context stages two rows per stream, and each bank has a
+write-back buffer of six entries for atomic updates, into which every update
+result is registered (see the change record in `doc/specification.rst`).
+Function, coverage and mutants pass on it, the models of the buffer pass with
+a fault run for each rule, and a review of the registered rules found no
+functional fault (`doc/design_review.rst`).
 
-The last layout and sign-off run are r12's, on the frozen RTL (see
-`runs/r12_first_gds.rst`): SIGNOFF OPEN, with 22 checks passing and routing,
-DRC, LVS, slack, clocks and electrical failing on an unconverged detailed
-route. Detailed route does not converge within a working session: each pass
-over the tile takes about an hour with the machine swapping, and the first
-pass leaves about 38,000 violations (`runs/r13_pin_access.rst`). Open items
-stand in `signoff/pending`.
+Run r20 took this RTL through the clock tree with setup at SS within 1.3 ps
+and hold within 2.6 ps at FF, and global route has no overflow with the
+reservations of `flow/route_layers.tcl` (`runs/r17_registered_results.rst`).
+Detailed route is the open step. It takes about an hour a pass on this
+machine, so `flow/detail_route.tcl` writes the database after every pass and
+a later run resumes from the newest one. The last routed layout and whole
+sign-off run are still r12's, on the frozen RTL: SIGNOFF OPEN, with routing,
+DRC, LVS, slack, clocks and electrical failing on an unconverged route
+(`runs/r12_first_gds.rst`). Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, 12 runs | all pass | pass | `make bench` |
+| Bench, 12 runs and the observer build | all pass | pass | `make bench` |
 | Join steps per ready lane cycle | at least 1.0 | 1.0 (15137 / 15137) | bench `workload` |
 | Gather reads per lane cycle | at least 0.75 | 0.949 (11339 in 1992 cycles, 6 lanes) | bench `workload` |
 | Scatter writes per lane cycle | at least 0.75 | 0.940 (11230 in 1992 cycles) | bench `workload` |
-| Updates per lane cycle | at least 0.75 | 0.821 (9802 in 1991 cycles); the update-path model gives 0.810 | bench `workload`, `model/update_path.py` |
+| Updates per lane cycle | at least 0.75 | 0.835 (9972 in 1991 cycles); the update-path model gives 0.818 | bench `workload`, `model/update_path.py` |
 | Inner product, steps per cycle | reported | 4.78 (15137 steps in 3168 cycles) | bench `workload` |
+| Compare, pop and head advance | 1 cycle | 1 cycle per step with both heads waiting | bench `joins`, observer build |
+| Indirect read, issue to lane FIFO, no bank conflict | at most 6 cycles | 5 cycles | bench `indirect` and `workload`, observer build |
+| Broadcast, north pin to south pin | exactly 2 cycles | 2 cycles on every beat | bench `broadcast` and `core_reset` |
 | Coverage, lines and branches | at least 90% | 99.87% of lines, 99.82% of branches | `make bench` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one reset that no run can observe, listed) | `make bench` |
-| Synthesized cells | at most 150,000 (sign-off `size`) | 132,534 | r14, `make synth` |
-| Outline and utilization | 3:2, 65% at most placed | 264.06 x 176.04 um, 63.4% placed | r14 |
-| Setup slack, SS | 0 ps | -127.2 ps placed, -157.8 ps after the tree (bank write-through path) | r14 |
-| Hold slack, FF | 0 ps | -2.8 ps after the tree | r14 |
-| Scan chains | at most 500 flops | 56 chains, longest 459, spare cells off the chains | r14 placed, `make check-floorplan` |
-| Keep-out, pins, macros, layers | floorplan targets | pass, with the hot pair, unit gaps and corner rooms | r14 placed, `make check-floorplan` |
-| Bus plan | stations in regions, stages, budgets | pass at placement | r14 placed |
-| Hot spot next to the keep-out | within 24 um, 5% lead | 9.0 um, 14.43% over the hottest window farther away | r14 placed, workload activity |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
+| Synthesized cells | at most 150,000 (sign-off `size`) | 139,355 | r20, `make synth` |
+| Outline and utilization | 3:2, fixed at freeze | 264.06 x 176.04 um, 65.7% placed | r20, `make check-floorplan` |
+| Setup slack, SS | 0 ps | -41.7 ps placed, -1.3 ps after the tree | r20 |
+| Hold slack, FF | 0 ps | -2.6 ps after the tree | r20 |
+| Global route overflow | none | 0 | r20 |
+| Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains | r20 placed, `make check-floorplan` |
+| Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
+| Bus plan | stations in regions, stages, budgets | 52 of 52 items pass at placement | r20 placed, `scripts/check_bus_plan.py` |
+| Hot spot next to the keep-out | within 24 um, 5% lead | 9.0 um, 16.31% over the hottest window farther away | r20 placed, workload activity |
+| Die area | at most 46,486 um2 | 46,485 um2 | sign-off `goals` |
+| Power at TT, workload | reported | 82.75 mW, 55.65 mW of it in the SRAM views (an estimate, typical-only SRAM models) | r14 clock tree, `scripts/power_by_unit.tcl` |
+| Static IR drop | at most 3% per rail | r12: 2.02% VDD, 1.72% VSS | r12, sign-off `ir` |
+| SLVT share | at most 28% | r12: 0.89% | r12 routed, `scripts/check_vt_share.py` |
 | Setup and hold, routed | 0 ps | r12: -35.8 ps setup at SS, -22.0 ps hold at FF, no ECO | r12, sign-off `slack` |
 | Port registers from the mean arrival | 45.5 ps | r12: 66.1 ps at SS | r12 routed, sign-off `clocks` |
 | Clock pin slew, TT | 60 ps | r12: 113.6 ps | r12 routed, sign-off `clocks` |
 | Routing, DRC, LVS | clean | r12: 22,897 LEF rule violations, 800 DRC violations, 1,351 shorts | r12, sign-off |
-| Die area | at most 46,486 um2 | 46,485 um2 | sign-off `goals` |
+| Hand-off views and their checks | built from the routed database | the scripts pass on views from a global-routed database with estimated parasitics; no routed database of the current RTL | `make views`, `make views-cases` |
 
 ## Tools
 
@@ -92,19 +95,24 @@ command `signoff`, which judges every result.
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, timing ECO on the routed database, fill and GDS |
 | `make swap` | adds swap on local disk until RAM and swap reach 112 GB, which detailed route needs (root only; `make route` runs it) |
 | `make signoff` | the whole sign-off run, then the project checks on the same routed database |
-| `make routed-checks` | the project checks alone: floorplan and layers, bus plan, clock tree, scan shift, reset X, SLVT share, hot spot |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
+| `make routed-checks` | the project checks alone: floorplan and layers, bus plan, clock tree, scan shift, reset X, SLVT share, hot spot, pin order, timing model, power by unit |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF by corner and SDC by mode |
+| `make pin-order`, `make timing-model` | hold the LEF to the pin table and check abutment, and check the Liberty models against the port budgets and the broadcast hop |
+| `make views-cases` | shows that both view checks fail on planted faults |
+| `make power` | power at TT by unit with the workload activity |
 | `make activity` | the workload's switching activity for the hot-spot map |
 | `make model` | the Murphi models, the reservation-loop model and the input queue proof (outside CI) |
 | `make ci` | what continuous integration runs (`.ci/run`) |
 
 The build folder is `build/`, which may be a link to a cache folder. Each
-stage runs again only when the content of its inputs changes.
+stage runs again only when the content of its inputs changes. `make route`
+resumes from the newest detailed-route snapshot of the same global route.
 
 ## Documents
 
 - `doc/specification.rst`: structure, clocking, floorplan and budgets
-- `doc/interface.rst`: ports, packets, registers and ordering rules
+- `doc/interface.rst`: ports, packets, registers, ordering rules and the pin order
+- `doc/integration.rst`: placing the tile in the mesh, its clocks, resets, supply straps, IR share, scan, spare cells, timing model and power
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/models.rst`: the Murphi and reservation-loop models and the input queue proof
 - `doc/bus_plan.rst`: the long buses, their stations and budgets
