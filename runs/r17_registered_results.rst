@@ -131,3 +131,36 @@ tree, however, the fill station's head clock gate enable, which waits for its
 
 r19 was stopped there, and ``hold_access`` is a register again (commit
 7885a1a, r20).
+
+r20: hold_access a register again
+---------------------------------
+
+r20 (commit 7885a1a) keeps r19's room flags and SRAM clocks with
+``hold_access`` a register. It was built in a build folder of its own from
+synthesis to global route, and then routed from the main checkout on the same
+folder (``make route``, whose stamps matched).
+
+=================================  ============  ============  ============
+Stage                              r18           r19           r20
+=================================  ============  ============  ============
+cells                              138,746       138,920       139,355
+placed utilization                 65.6%         65%           65.7%
+setup at SS, placed                -138.5 ps     -12.0 ps      -41.7 ps
+setup at SS, after the tree        -12.6 ps      stopped       -1.3 ps
+hold at FF, after the tree         -1.4 ps       stopped       -2.6 ps
+global route overflow              0             not run       0
+setup at SS, global route          -41.8 ps (1)  not run       +3.8 ps
+hold at SS / FF, global route      not repaired  not run       -31.8 / -37.5 ps (2)
+=================================  ============  ============  ============
+
+(1) when repair was stopped. (2) global route repairs setup only since
+commit 2a576c9, and the ECO on the routed database repairs hold.
+
+r20's placement led with the IROB's paired slot flag into bank 7's
+``hold_access`` (-41.7 ps) and the SRAM outputs of bank 3 through the update
+unit (-34.9 ps), with ideal clocks. After the tree, with the SRAM clocks two
+levels above their registers' leaf, repair reached its +15 ps target, and hold
+repair and legalization left -1.3 ps (0.1 um mean and 16.0 um largest move,
+HPWL +2%). Global route reached zero overflow after its extra iterations, and
+its setup repair met the +15 ps target again (1,158 cells resized, 262
+buffers). The tree stage took 21 minutes and global route 32.

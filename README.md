@@ -33,9 +33,9 @@ Function, coverage and mutants pass on it, the models of the buffer pass with
 a fault run for each rule, and a review of the registered rules found no
 functional fault (`doc/design_review.rst`).
 
-Run r20 took this RTL through the clock tree with setup at SS within 1.3 ps
-and hold within 2.6 ps at FF, and global route has no overflow with the
-reservations of `flow/route_layers.tcl` (`runs/r17_registered_results.rst`).
+Run r20 took this RTL through global route with no overflow and setup at SS
+met (+3.8 ps), hold being left to the ECO on the routed database
+(`runs/r17_registered_results.rst`).
 Detailed route is the open step. It takes about an hour a pass on this
 machine, so `flow/detail_route.tcl` writes the database after every pass and
 a later run resumes from the newest one. The last routed layout and whole
@@ -58,8 +58,8 @@ DRC, LVS, slack, clocks and electrical failing on an unconverged route
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
 | Synthesized cells | at most 150,000 (sign-off `size`) | 139,355 | r20, `make synth` |
 | Outline and utilization | 3:2, fixed at freeze | 264.06 x 176.04 um, 65.7% placed | r20, `make check-floorplan` |
-| Setup slack, SS | 0 ps | -41.7 ps placed, -1.3 ps after the tree | r20 |
-| Hold slack, FF | 0 ps | -2.6 ps after the tree | r20 |
+| Setup slack, SS | 0 ps | -41.7 ps placed, -1.3 ps after the tree, +3.8 ps at global route | r20 |
+| Hold slack, FF | 0 ps | -2.6 ps after the tree, -37.5 ps at global route, which repairs setup only (the ECO repairs hold) | r20 |
 | Global route overflow | none | 0 | r20 |
 | Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains | r20 placed, `make check-floorplan` |
 | Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
