@@ -678,8 +678,11 @@ and at least 0.75 of the lane count for each kind of indirect access:
 (write_cycles * lanes)`` and ``indirect_updates / (update_cycles * lanes)``.
 The bench run ``updates`` drives the write-back buffer's hazards through the
 ports: repeated rows within and across vectors, add, min and max at the wrap
-points, a full buffer under bank conflicts, fills and drains behind updates,
-and core resets during update streams. The stream engine starts an indirect
+points, a full buffer under bank conflicts on every bank, fills and drains
+behind updates, and core resets during update streams. It also sends six
+updates to each bank in turn from a single A row and checks that
+``PERF_UPDATES`` equals ``PERF_CYCLES`` over a counted window, because the
+room rule must grant a burst of six updates to an empty buffer back to back. The stream engine starts an indirect
 stream only when the indirect path is idle, so a gather never meets a
 buffered update at the ports, and the rule that holds reads and plain writes
 behind the buffer is checked by assertions and the pipeline model, not by the

@@ -50,6 +50,10 @@ module spt_tile_tb;
   localparam logic [7:0] CMD_RING_JOIN = 8'h14;
   localparam logic [7:0] CMD_HEADER = 8'h15;
   localparam logic [7:0] CMD_OBSERVE = 8'h16;
+  localparam logic [7:0] CMD_PER_CYCLE = 8'h17;
+
+  // Register that counts the cycles with counting enabled
+  localparam logic [7:0] PERF_CYCLES = 8'h36;
 
   // Ring outcomes
   localparam int RING_PASS = 0;
@@ -899,6 +903,20 @@ module spt_tile_tb;
           register_read(a, value);
           if (b == 0) value = (value >> 8) & 32'hFF;
           $display("FIGURE %s %0d", figure_name(int'(b)), value);
+        end
+
+        // Check a counter against the counted cycles
+        CMD_PER_CYCLE: begin
+          logic [31:0] cycles;
+          register_read(a, value);
+          register_read(PERF_CYCLES, cycles);
+          $display("tb: %0t: %0d %s in %0d counted cycles, expected %0d a cycle", $time, value,
+                   figure_name(int'(b)), cycles, c);
+          if (cycles == 0)
+            fail($sformatf("no cycle was counted, so %s per cycle was not measured", figure_name(int'(b))));
+          else if (value !== c * cycles)
+            fail($sformatf("%0d %s in %0d counted cycles, expected exactly %0d a cycle (%0d)", value,
+                           figure_name(int'(b)), cycles, c, c * cycles));
         end
 
         CMD_TEXT: begin
