@@ -164,3 +164,32 @@ repair and legalization left -1.3 ps (0.1 um mean and 16.0 um largest move,
 HPWL +2%). Global route reached zero overflow after its extra iterations, and
 its setup repair met the +15 ps target again (1,158 cells resized, 262
 buffers). The tree stage took 21 minutes and global route 32.
+
+r20 detailed route
+------------------
+
+``make route`` started on r20's global route at 09:32 with 8 threads and
+``flow/detail_route.tcl``. The first pass took 85 minutes, held 47.6 GB at its
+peak with up to 25 GB in swap, and ended with 64,831 violations, against
+38,318 for r12's first pass on the frozen RTL with one free site kept beside
+every cell through routing and 0.60 of M2 held back:
+
+.. code-block:: text
+
+   Completing 30% with 13840 violations.   elapsed time = 00:10:13, memory = 45341.52 (MB).
+   Completing 100% with 44292 violations.  elapsed time = 01:24:54, memory = 45511.89 (MB).
+   [INFO DRT-0199]   Number of violations = 64831.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   eolKeepOut           0      0  15976      0   2134      0   3315      0    501
+   Recheck             44      0  10548      0   7325      0   2112      0    441
+   Short                0      2   3424    122   1267     57   1824     89    749
+   Metal Spacing      652      0   1344      0   3482      0   1869      0    555
+
+The router wrote its snapshot ``drt_snapshots/run00_0/drt_iter0.odb``
+(266 MB) at the end of the pass, so a later run resumes from there. The
+second pass had reached 30% after 41 minutes, at 49,971 violations, when
+this record was written. End-of-line keep-out on M2 is again the largest
+class, and it grew with the cells of the new RTL, the lower M2 reservation
+and the padding dropped after placement. Which of the three causes it has not
+been separated: that needs bounded first-pass runs on one database with each
+setting, which were not made.

@@ -36,9 +36,9 @@ functional fault (`doc/design_review.rst`).
 Run r20 took this RTL through global route with no overflow and setup at SS
 met (+3.8 ps), hold being left to the ECO on the routed database
 (`runs/r17_registered_results.rst`).
-Detailed route is the open step. It takes about an hour a pass on this
-machine, so `flow/detail_route.tcl` writes the database after every pass and
-a later run resumes from the newest one. The last routed layout and whole
+Detailed route is the open step. Its first pass on r20 took 85 minutes and
+left 64,831 violations, so `flow/detail_route.tcl` writes the database after
+every pass and a later `make route` resumes from the newest one. The last routed layout and whole
 sign-off run are still r12's, on the frozen RTL: SIGNOFF OPEN, with routing,
 DRC, LVS, slack, clocks and electrical failing on an unconverged route
 (`runs/r12_first_gds.rst`). Open items stand in `signoff/pending`.
@@ -61,6 +61,7 @@ DRC, LVS, slack, clocks and electrical failing on an unconverged route
 | Setup slack, SS | 0 ps | -41.7 ps placed, -1.3 ps after the tree, +3.8 ps at global route | r20 |
 | Hold slack, FF | 0 ps | -2.6 ps after the tree, -37.5 ps at global route, which repairs setup only (the ECO repairs hold) | r20 |
 | Global route overflow | none | 0 | r20 |
+| Detailed route | converged, no violations | first pass: 64,831 violations; the route continues from its snapshot | r20 |
 | Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains | r20 placed, `make check-floorplan` |
 | Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
 | Bus plan | stations in regions, stages, budgets | 52 of 52 items pass at placement | r20 placed, `scripts/check_bus_plan.py` |
