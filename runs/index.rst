@@ -59,6 +59,7 @@ r19     6        cts    -60.9 (3)   n/a       n/a        n/a    n/a       not ro
 r20     6        place  -41.7       -0.546    n/a        n/a    n/a       not routed  30,026, 66%
 r20     6        cts    -1.3        n/a       n/a        -2.6   n/a       not routed  n/a
 r20     6        grt    +3.8        0.000     0          -37.5  0         not routed  n/a
+r20     6        route  n/a         n/a       n/a        n/a    n/a       64,831 (1)  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
