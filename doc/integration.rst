@@ -298,8 +298,9 @@ clock-to-output arc, all to ``clk_core`` or ``clk_ring`` at the tile's pin.
 The two resets have a setup arc for their release only, and ``scan_en`` has no
 arc, because the functional mode holds it low. The arcs already contain the
 tile's insertion delay, so give the tile's clock pins no source latency of
-their own. The input driving cells of the SDC are left out when the model is
-written, so an input arc starts at the pin. An input arc is a single value,
+their own. The input driving cells and the output loads of the SDC are left
+out when the model is written, so an input arc starts at the pin and an output
+table holds only the load that the chip puts on the pin. An input arc is a single value,
 and an output arc is a table over the load from 1.44 to 92.16 fF.
 ``spt_tile_ss_clocks.json`` and its TT and FF twins give the mean arrival of
 each clock at the registers, which the Liberty format has no place for. Use
@@ -316,15 +317,16 @@ clocks record, and checks the broadcast hop between two abutted tiles. The hop
 joins the ``bcast_out`` arcs of the upper tile to the ``bcast_in`` arcs of the
 lower one, with both clock pins at the same time, no wire between the pins
 and the lower tile's pin capacitance as the load, and then takes off 5% for
-on-chip variation. On r23's models no port misses its budget at any corner:
+on-chip variation. On the models written from r23's routed database with the
+SDC's output load left out, no port misses its budget at any corner:
 
 ======================  ======  =======================  ========
 Check                   Corner  Worst port               Margin
 ======================  ======  =======================  ========
-port setup              SS      ``bcast_out_valid``      74.7 ps
+port setup              SS      ``bcast_out_valid``      87.0 ps
 port hold               FF      ``scan_in[44]``          11.8 ps
-broadcast hop, setup    SS      ``bcast_out_valid``      311.6 ps
-broadcast hop, hold     FF      ``bcast_out_data[7]``    44.9 ps
+broadcast hop, setup    SS      ``bcast_out_valid``      324.6 ps
+broadcast hop, hold     FF      ``bcast_out_data[0]``    38.7 ps
 ======================  ======  =======================  ========
 
 The column rule of 28 ps in `Clocks`_ rests on the budgets, which every
@@ -335,30 +337,35 @@ A few arcs of ``spt_tile_ss.lib`` were compared with OpenSTA on r23's final
 database and SPEF at SS, with the platform's SS cell libraries and the SRAM
 views, propagated clocks, the ideal clock edge at the pin, no driving cell and
 5 fF on the outputs. OpenSTA was run once with the SDC's derates and once
-without them. The model's output arcs are read at 5 fF.
+without them. The model's output arcs are read at 5 fF, by linear
+interpolation in their tables. The first models were written with the SDC's
+5 fF output load still in force (column "Model, load kept"); the models in
+``views/`` are written without it (column "Model"):
 
-===================================  ====  =========  ==================  ===============  ==========
-Arc                                  Edge  Model      OpenSTA, no derate  OpenSTA, derate  Difference
-===================================  ====  =========  ==================  ===============  ==========
-``bcast_out_valid`` clock to output  rise  782.2 ps   769.0 ps            807.4 ps         +13.2 ps
-``bcast_out_valid`` clock to output  fall  794.5 ps   783.1 ps            822.2 ps         +11.4 ps
-``noc_req_valid`` clock to output    rise  560.3 ps   548.9 ps            576.3 ps         +11.5 ps
-``noc_req_valid`` clock to output    fall  555.9 ps   546.0 ps            573.3 ps         +9.9 ps
-``noc_rsp_flit[0]`` setup            rise  -257.8 ps  -257.8 ps           -230.0 ps        0.0 ps
-``noc_rsp_flit[0]`` setup            fall  -227.8 ps  -227.8 ps           -198.1 ps        0.0 ps
-``noc_rsp_flit[0]`` hold             rise  292.8 ps   292.8 ps            321.1 ps         0.0 ps
-``noc_rsp_flit[0]`` hold             fall  267.9 ps   267.9 ps            298.1 ps         0.0 ps
-===================================  ====  =========  ==================  ===============  ==========
+===================================  ====  ================  =========  ==================  ===============  ==========
+Arc                                  Edge  Model, load kept  Model      OpenSTA, no derate  OpenSTA, derate  Difference
+===================================  ====  ================  =========  ==================  ===============  ==========
+``bcast_out_valid`` clock to output  rise  782.2 ps          767.9 ps   769.0 ps            807.4 ps         -1.1 ps
+``bcast_out_valid`` clock to output  fall  794.5 ps          782.1 ps   783.1 ps            822.2 ps         -1.0 ps
+``noc_req_valid`` clock to output    rise  560.3 ps          545.8 ps   548.9 ps            576.3 ps         -3.1 ps
+``noc_req_valid`` clock to output    fall  555.9 ps          543.5 ps   546.0 ps            573.3 ps         -2.5 ps
+``noc_rsp_flit[0]`` setup            rise  -257.8 ps         -257.8 ps  -257.8 ps           -230.0 ps        0.0 ps
+``noc_rsp_flit[0]`` setup            fall  -227.8 ps         -227.8 ps  -227.8 ps           -198.1 ps        0.0 ps
+``noc_rsp_flit[0]`` hold             rise  292.8 ps          292.8 ps   292.8 ps            321.1 ps         0.0 ps
+``noc_rsp_flit[0]`` hold             fall  267.9 ps          267.9 ps   267.9 ps            298.1 ps         0.0 ps
+===================================  ====  ================  =========  ==================  ===============  ==========
 
 The difference is the model less OpenSTA without derate. The input arcs equal
-OpenSTA without derate, which shows that the model holds no derate. The output
-arcs are 9.9 to 13.2 ps slower than OpenSTA at the same load. With 5 fF more
-load (10 fF at 5 fF in the model, 6.44 fF at 1.44 fF), OpenSTA comes within
-0.8 to 2.4 ps of the model, so the model appears to count the SDC's 5 fF output
-load on top of the load of its table. This is pessimistic for setup but
-optimistic for hold at the next tile. The comparison was made at SS only. If
-the FF model has the same offset, the hop's hold margin of 44.9 ps is
-optimistic by about that amount.
+OpenSTA without derate, which shows that the model holds no derate. With the
+output load kept, the output arcs were 9.9 to 13.2 ps slower than OpenSTA at
+the same load, and OpenSTA came within 0.8 to 2.4 ps of them with 5 fF more:
+the writer counts the SDC's output load on top of the load of its table.
+Without it, the output arcs lie 1.0 to 3.1 ps below OpenSTA, which is
+optimistic by that much for setup at the next tile and pessimistic for hold.
+Leaving the load out moved the FF model's output arcs of the same ports by
+6.6 to 7.2 ps, so the hop's hold margin fell from 44.9 to 38.7 ps. The
+OpenSTA runs were made at SS only, before the load was left out; the FF
+figures compare the two models with each other.
 
 Power
 -----

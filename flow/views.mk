@@ -49,7 +49,8 @@ timing-model: views
 	set -o pipefail; python3 scripts/check_timing_model.py $(VIEWS) | tee $(CHECKS)/timing_model.log
 
 # Each check must fail on its planted case, and for the planted reason. The
-# cases are made from the views in $(VIEWS).
+# cases are made from the views in $(VIEWS). The last case runs flow/views.tcl
+# with an output load that the SDC filter misses, which must stop the run.
 views-cases:
 	@mkdir -p $(CHECKS)/cases
 	python3 scripts/make_view_cases.py $(VIEWS) $(CHECKS)/cases
@@ -58,3 +59,7 @@ views-cases:
 	python3 scripts/check_timing_model.py $(VIEWS) --lib ss=$(CHECKS)/cases/timing_model_ss_slow.lib \
 		> $(CHECKS)/timing_model_case.log; \
 		test $$? -eq 1 && grep -F 'hop: the broadcast hop misses setup at ss' $(CHECKS)/timing_model_case.log
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_case CORNERS=slow $(VIEWS_SETTINGS) \
+		TILE_VIEWS=$(CHECKS)/cases/views TILE_SDC_FUNC=$(ROOT)/tests/cases/views_model_load.sdc \
+		> $(CHECKS)/views_load_case.log 2>&1; \
+		test $$? -ne 0 && grep -F 'FLW-0998' $(CHECKS)/views_load_case.log

@@ -11,15 +11,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TILE_VIEWS_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Copy the functional SDC without its drivers
+# Copy the functional SDC without its drivers and output loads
 # write_timing_model counts a port's driving cell into every arc, so the top
-# would see input delays 25 ps long and hold 23 ps better.
+# would see input delays 25 ps long and hold 23 ps better. It also adds the
+# SDC's output load to the load of each output table: r23's SS model read its
+# clock-to-output arcs 9.9 to 13.2 ps slower than OpenSTA at the same load,
+# which is optimistic for hold at the next tile.
 set sdc_in [open $::env(TILE_SDC_FUNC)]
 set model_sdc $::env(OBJECTS_DIR)/views_model_$::env(CORNERS).sdc
 set sdc_out [open $model_sdc w]
 set dropped 0
 foreach line [split [read $sdc_in] "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
+  if {[regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
     incr dropped
     continue
   }
@@ -27,7 +30,7 @@ foreach line [split [read $sdc_in] "\n"] {
 }
 close $sdc_in
 close $sdc_out
-puts "Views: $dropped set_driving_cell line(s) left out of $model_sdc"
+puts "Views: $dropped set_driving_cell and set_load line(s) left out of $model_sdc"
 
 # Constrain on the built tree
 set ::clock_tree_built 1
@@ -51,7 +54,10 @@ close $written_file
 if {[regexp {set_driving_cell} $written_text]} {
   utl::error FLW 991 "The model constraints still set a driving cell ($written)"
 }
-puts "Views: no driving cell in the model constraints"
+if {[regexp {set_load} $written_text]} {
+  utl::error FLW 998 "The model constraints still set an output load ($written)"
+}
+puts "Views: no driving cell and no output load in the model constraints"
 
 # Count signal nets without detailed routes
 set unrouted 0

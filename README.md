@@ -67,9 +67,10 @@ off. These items are open, each with its best figure and cause in
   mean against 45.5 ps; clock pin slew 76.75 ps at TT against 60 ps; 23 pins
   over the 320 ps slew limit; 70.2% routed utilization against 66%; five wire
   shapes inside the keep-out.
-- The SS timing model's output arcs read about 10 to 13 ps slower than
-  extracted timing at the same load, which is optimistic for hold at the next
-  tile.
+- Release 1.0's SS timing model read its output arcs about 10 to 13 ps slower
+  than extracted timing at the same load, which is optimistic for hold at the
+  next tile. The models in `views/` are now written without the SDC's output
+  load and lie 1.0 to 3.1 ps below extracted timing (`doc/integration.rst`).
 - Bench and model weaknesses: `wb_order_bench`, `lane_row_reset`,
   `messages_buffer`, `wb_reset_prefix`, `delivery_full_observed` and
   `reset_xcheck_elaborated`.
