@@ -99,7 +99,11 @@ model:
 early: place
 	signoff run signoff/spt_tile.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-ci: bench check-floorplan early
+# The bench and the placement run side by side (4 and 8 threads). One after
+# the other they took 26 min 49 s of CI on commit fcb7342.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench check-floorplan
+	$(MAKE) --no-print-directory early
 
 # Project checks that signoff does not make
 .PHONY: xcheck scan-sim bus-plan
