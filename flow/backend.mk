@@ -65,8 +65,13 @@ ROUTE_CORES = 12
 # DRT_STEP_LAST (empty: route to convergence) ends the route after that stock
 # pass, for a diagnostic run that reaches fill, GDS and sign-off in a session:
 # `make signoff DRT_STEP_LAST=1` stops after the first pass.
+# DRT_STEP_HOURS (empty: no limit) ends the stepwise route before the pass
+# that would end later than that many hours after the route's start; the route
+# then writes a snapshot and fails, and the next `make route` resumes from it
+# with one incremental pass that finds the violations.
 DRT_STEP_LAST ?=
-DRT_SETTINGS = DRT_STEP_CAP=7 DRT_STEP_DENSE=0 DRT_STEP_LAST=$(DRT_STEP_LAST)
+DRT_STEP_HOURS ?=
+DRT_SETTINGS = DRT_STEP_CAP=7 DRT_STEP_DENSE=0 DRT_STEP_LAST=$(DRT_STEP_LAST) DRT_STEP_HOURS=$(DRT_STEP_HOURS)
 
 # flow/detail_route.tcl writes the database after every router pass into
 # drt_snapshots, and a later run resumes from the newest one. The snapshots

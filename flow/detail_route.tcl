@@ -3,15 +3,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Find the newest snapshot of an earlier run on the same global route
-# A pass over the whole tile takes about an hour, more than a session can
-# lose, so the router writes the database after every pass and a new run
-# starts from the last one. The router then treats the wires as its initial
-# routing and reroutes only where the checker finds violations.
+# A pass over the whole tile takes one to two and a half hours, so a route
+# that a session cannot finish writes its database into drt_snapshots and a
+# later run resumes from it. The stepwise route names its snapshots after the
+# last stock pass that it completed (drt_passNN.odb), the stock route after
+# its iteration (drt_iterN.odb, iteration N being stock pass N + 1).
+set ::route_start [clock seconds]
 set ::snapshots $::env(RESULTS_DIR)/drt_snapshots
 set latest ""
+set ::resume_pass 0
 foreach folder [lsort -dictionary [glob -nocomplain -type d -directory $::snapshots run*]] {
-  foreach snapshot [lsort -dictionary [glob -nocomplain -directory $folder drt_iter*.odb]] {
+  foreach snapshot [lsort -dictionary [glob -nocomplain -directory $folder drt_iter*.odb drt_pass*.odb]] {
     set latest $snapshot
+    if {[regexp {drt_pass(\d+)\.odb$} $snapshot -> number]} {
+      set ::resume_pass [scan $number %d]
+    } elseif {[regexp {drt_iter(\d+)\.odb$} $snapshot -> number]} {
+      set ::resume_pass [expr {[scan $number %d] + 1}]
+    }
   }
 }
 
@@ -20,7 +28,8 @@ if {$latest eq ""} {
   puts "Detailed route: starting from 5_1_grt.odb"
   load_design 5_1_grt.odb 5_1_grt.sdc
 } else {
-  puts "Detailed route: resuming from [file tail [file dirname $latest]]/[file tail $latest]"
+  puts "Detailed route: resuming from [file tail [file dirname $latest]]/[file tail $latest],\
+    routed through stock pass $::resume_pass"
   load_design [string range $latest [expr {[string length $::env(RESULTS_DIR)] + 1}] end] 5_1_grt.sdc
 }
 if {![grt::have_routes]} {
@@ -49,7 +58,9 @@ proc route_round {} {
 # -single_step_dr) with the stock settings, those two passes are left out, and
 # the passes that repair violations start right after the first. The worker
 # size is capped at DRT_STEP_CAP gcells while more than DRT_STEP_DENSE
-# violations remain. The step mode writes the database only at its end.
+# violations remain. The step mode writes the database only at its end, so
+# the route writes a snapshot then, and a run that resumes from one starts
+# with an incremental pass.
 proc stock_schedule {} {
   # size offset maze_end drc_cost marker_cost fixed_shape_cost marker_decay ripup follow_guide
   # ripup: 0 violations only, 1 all, 2 near violations; costs in units of the
@@ -95,57 +106,130 @@ proc stock_schedule {} {
   return $rows
 }
 
-proc stepwise_route {cap dense last} {
+proc stepwise_route {cap dense last done incremental deadline} {
   detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-  set pass 0
   set violations -1
-  foreach row [stock_schedule] {
+  set reason schedule
+  set estimate 0
+  set schedule [stock_schedule]
+
+  # A routed database holds no violation markers, so a pass that rips up by
+  # marker would skip every worker. The stock route turns its first three
+  # passes into incremental ones on a routed database (ripup 3: route only
+  # the nets without wires, and check every worker); one such pass finds the
+  # markers, and the passes that repair them follow.
+  if {$incremental} {
+    lassign [lindex $schedule 0] size offset maze drc marker fixed decay ripup guide
+    set start [clock seconds]
+    drt::detailed_route_step_drt [expr {min($size, $cap)}] $offset $maze $drc $marker $fixed $decay 3 $guide
+    set violations [drt::detailed_route_num_drvs]
+    set took [expr {[clock seconds] - $start}]
+    puts [format "Detailed route: incremental check pass after stock pass %d: %d violations, %d s" \
+      $done $violations $took]
+    set estimate [expr {3 * $took}]
+  }
+
+  set pass 0
+  foreach row $schedule {
     lassign $row size offset maze drc marker fixed decay ripup guide
     incr pass
+    if {$violations == 0} {
+      set reason converged
+      break
+    }
+    if {$pass <= $done} {
+      continue
+    }
     if {$last ne "" && $pass > $last} {
       puts "Detailed route: stopped after stock pass $last (DRT_STEP_LAST), not converged"
+      set reason last
       break
     }
     # The stock schedule's passes 2 and 3 rip up and route every net again
     if {$pass == 2 || $pass == 3} {
       continue
     }
+    # Stop where the next pass would end after the deadline, with 15 minutes
+    # left to write the database. A repair pass after the first pass or the
+    # incremental one took up to 2.5 times as long as it (r21).
+    if {$deadline ne "" && [clock seconds] + $estimate + 900 > $deadline} {
+      puts [format "Detailed route: stopped before stock pass %d, which would end after the deadline\
+        (about %d s, %d s left)" $pass $estimate [expr {$deadline - [clock seconds]}]]
+      set reason deadline
+      break
+    }
     if {$violations < 0 || $violations > $dense} {
       set size [expr {min($size, $cap)}]
     }
     set start [clock seconds]
+    set before $violations
     drt::detailed_route_step_drt $size $offset $maze $drc $marker $fixed $decay $ripup $guide
     set violations [drt::detailed_route_num_drvs]
+    set took [expr {[clock seconds] - $start}]
+    set done $pass
     puts [format "Detailed route: stock pass %d, workers of %d gcells, offset %d, ripup %d: %d violations, %d s" \
-      $pass $size $offset $ripup $violations [expr {[clock seconds] - $start}]]
-    if {$violations == 0} {
-      break
+      $pass $size $offset $ripup $violations $took]
+    # A repair pass costs less as the violations fall, but not in proportion:
+    # r21's second repair pass began with 31% of the first one's violations
+    # and ran at about two thirds of its pace.
+    if {$ripup == 1 || $before <= 0} {
+      set estimate [expr {3 * $took}]
+    } else {
+      set estimate [expr {round($took * max(0.7, double($violations) / $before))}]
     }
   }
+  if {$violations == 0} {
+    set reason converged
+  }
   drt::step_end
-  puts "Detailed route: stepwise route ends with [drt::detailed_route_num_drvs] violations"
+  puts "Detailed route: stepwise route ends after stock pass $done with [drt::detailed_route_num_drvs] violations ($reason)"
+  return [list $done $reason]
+}
+
+# Write the stepwise route's database as a snapshot
+proc write_snapshot {done} {
+  set folder [format "%s/run%02d_%d" $::snapshots $::run $::round]
+  file mkdir $folder
+  orfs_write_db [format "%s/drt_pass%02d.odb" $folder $done]
+  incr ::round
 }
 
 # Route to the router's own convergence
 # DRT_STEP_LAST, when set, ends the stepwise route after that stock pass, for
 # a diagnostic run that reaches the later stages within a session. The route
 # is then not converged, and the antenna rounds, each of which routes to
-# convergence, are left out.
+# convergence, are left out. DRT_STEP_HOURS, when set, ends the stepwise route
+# before the pass that would end later than that many hours after the start:
+# the database is then written as a snapshot and the run fails, so that the
+# next run resumes from it.
 set step_last ""
 if {[info exists ::env(DRT_STEP_LAST)]} {
   set step_last $::env(DRT_STEP_LAST)
 }
-if {[info exists ::env(DRT_STEP_CAP)] && $::env(DRT_STEP_CAP) ne "" && $latest eq ""} {
-  stepwise_route $::env(DRT_STEP_CAP) $::env(DRT_STEP_DENSE) $step_last
-  set folder [format "%s/run%02d_%d" $::snapshots $::run $::round]
-  file mkdir $folder
-  orfs_write_db $folder/drt_iter0.odb
-  incr ::round
-} else {
-  route_round
+set deadline ""
+if {[info exists ::env(DRT_STEP_HOURS)] && $::env(DRT_STEP_HOURS) ne ""} {
+  set deadline [expr {$::route_start + round($::env(DRT_STEP_HOURS) * 3600)}]
+  puts "Detailed route: deadline [clock format $deadline -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
 }
+set stepwise [expr {[info exists ::env(DRT_STEP_CAP)] && $::env(DRT_STEP_CAP) ne ""}]
+proc route_or_stop {stepwise step_last done incremental deadline} {
+  if {!$stepwise} {
+    route_round
+    return
+  }
+  lassign [stepwise_route $::env(DRT_STEP_CAP) $::env(DRT_STEP_DENSE) $step_last $done $incremental $deadline] \
+    done reason
+  write_snapshot $done
+  if {$reason eq "deadline"} {
+    utl::error FLW 973 "Detailed route stopped at the deadline after stock pass $done with\
+      [drt::detailed_route_num_drvs] violations; its snapshot is written, and the next run resumes from it"
+  }
+}
+route_or_stop $stepwise $step_last $::resume_pass [expr {$latest ne ""}] $deadline
 
 # Repair antennas and route again
+# Each round routes the new diodes' nets incrementally and repairs from the
+# stock schedule's first repair pass (pass 4) on.
 set limit $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
 if {$step_last ne ""} {
   puts "Detailed route: antenna repair left out, since the route stopped after stock pass $step_last"
@@ -155,7 +239,7 @@ for {set repair 0} {$repair < $limit} {incr repair} {
   if {![repair_antennas]} {
     break
   }
-  route_round
+  route_or_stop $stepwise "" 3 1 $deadline
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 

@@ -146,10 +146,14 @@ The build folder is `build/`, which may be a link to a cache folder. Each
 stage runs again only when the content of its inputs changes, the views
 included. `make signoff DRT_STEP_LAST=1` stops detailed route after its first
 pass, which takes the tile to a GDS, sign-off and views in one session (r23);
-without it the route runs to convergence. In its stock
-mode `make route` writes a snapshot after every pass and resumes from the
-newest one of the same global route; the stepwise mode that the flow uses
-(`DRT_STEP_CAP` in `flow/backend.mk`) writes the database only at its end.
+without it the route runs to convergence. The stepwise route that the flow
+uses (`DRT_STEP_CAP` in `flow/backend.mk`) writes the database only at its
+end, as a snapshot in `drt_snapshots` named after the last stock pass.
+`make route DRT_STEP_HOURS=H` ends the route before the pass that would end
+more than H hours after its start, writes the snapshot and fails; the next
+`make route` of the same global route resumes from the newest snapshot with
+one incremental pass that finds the violations, then goes on with the repair
+passes.
 
 ## Documents
 
