@@ -20,7 +20,9 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 HOLD_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
 	X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+# The flow's own goals run one after the other even under make -j, since
+# its makefile does not order do-yosys, do-1_synth and the like itself.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 
 # One free site on each side of every cell at detailed placement, kept by

@@ -305,10 +305,32 @@ if {!$failing} {
     # Route again after a pin without access point
     # The router can stop with DRT-1231 on a net that was not changed, next to
     # a new cell. Its wire is destroyed as well and the route run again.
+    # Route the changed nets in step mode
+    # On a routed database the stock router turns its first three passes into
+    # incremental ones, each of which checks every worker of the tile (about
+    # 75 minutes each here, r25). One incremental pass routes the nets without
+    # wires and finds the violations, and repair passes follow until none is
+    # left or fourteen have run.
+    proc eco_route {route_args} {
+      detailed_route -single_step_dr {*}$route_args
+      drt::detailed_route_step_drt 7 0 3 8 0 8 0.95 3 1
+      set violations [drt::detailed_route_num_drvs]
+      puts "ECO: incremental pass, $violations violations"
+      set pass 0
+      while {$violations > 0 && $pass < 14} {
+        set offset [expr {-($pass % 7)}]
+        drt::detailed_route_step_drt 7 $offset 8 [expr {8 * (1 + $pass / 7)}] 32 [expr {16 * (1 + $pass / 7)}] 0.95 0 0
+        set violations [drt::detailed_route_num_drvs]
+        incr pass
+        puts "ECO: repair pass $pass, offset $offset, $violations violations"
+      }
+      drt::step_end
+    }
+
     set route_log $::env(LOG_DIR)/5_4_eco_route.log
     for {set attempt 1} {1} {incr attempt} {
       utl::teeFileBegin $route_log
-      set failed [catch {detailed_route {*}$route_args} message]
+      set failed [catch {eco_route $route_args} message]
       utl::teeFileEnd
       if {!$failed} {
         break
