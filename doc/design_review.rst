@@ -232,10 +232,10 @@ the order hold without the T3 update), and so did the bench's ``updates`` run.
               later, so the wait is three cycles and a gather   slot of that bank.
               one cycle behind an update reaches its FIFO 8
               cycles after issue.
-3   low       The ``updates`` run resets the tile into an       Compare each word after the reset with the        open: ``wb_reset_prefix`` in
-              update stream and then marks every stream word    prefixes of its update stream.                    ``signoff/pending``
-              unknown, so the rule that a word keeps the
-              result of a prefix of its updates is never
+3   low       The ``updates`` run resets the tile into an       Compare each word after the reset with the        bench ``updates``: words 0 to 511 after
+              update stream and then marks every stream word    prefixes of its update stream.                    both resets; a surviving buffer entry
+              unknown, so the rule that a word keeps the                                                          stays open as ``wb_reset_prefix`` in
+              result of a prefix of its updates is never                                                          ``signoff/pending``
               checked at the tile's ports.
 ==  ========  ================================================  ================================================  ==========================================
 

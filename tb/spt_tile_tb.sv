@@ -51,6 +51,7 @@ module spt_tile_tb;
   localparam logic [7:0] CMD_HEADER = 8'h15;
   localparam logic [7:0] CMD_OBSERVE = 8'h16;
   localparam logic [7:0] CMD_PER_CYCLE = 8'h17;
+  localparam logic [7:0] CMD_CHECK_PREFIX = 8'h18;
 
   // Register that counts the cycles with counting enabled
   localparam logic [7:0] PERF_CYCLES = 8'h36;
@@ -683,6 +684,74 @@ module spt_tile_tb;
     expect_pointer += flits;
   endtask
 
+  // Check drained banked words against the values that a prefix of their updates leaves
+  // The table starts with a line holding the first word index. Each flit then has a line of its
+  // eight value counts, followed by each word's values, eight to a line, the value with none of
+  // the word's updates first and the one with all of them last.
+  task automatic check_prefix(input logic [31:0] address, input int flits);
+    int           line = int'(address >> 5);
+    int           first_word;
+    int           bad = 0;
+    int           kept_none = 0;
+    int           kept_part = 0;
+    int           kept_all = 0;
+    logic [255:0] counts;
+
+    first_word = int'(image[expect_base + expect_pointer][31:0]);
+    expect_pointer++;
+    for (int i = 0; i < flits; i++) begin
+      counts = image[expect_base + expect_pointer];
+      expect_pointer++;
+      if (!router.remote_known[line + i]) begin
+        bad++;
+        if (bad <= 4) fail($sformatf("remote 0x%08x was never written", address + 32 * i));
+      end
+
+      for (int k = 0; k < 8; k++) begin
+        int          count = int'(counts[32 * k +: 32]);
+        int          word = first_word + 8 * i + k;
+        int          found = -1;
+        logic [31:0] held = router.remote[line + i][32 * k +: 32];
+        logic [31:0] none_value;
+        logic [31:0] all_value;
+
+        // Stop at a table that does not fit the image
+        if (count < 1 || expect_base + expect_pointer + (count + 7) / 8 > IMAGE_LINES) begin
+          fail($sformatf("prefix table of banked word %0d has %0d values", word, count));
+          return;
+        end
+
+        // Find the word among its allowed values
+        for (int v = 0; v < count; v++) begin
+          logic [255:0] values = image[expect_base + expect_pointer + v / 8];
+          if (v == 0) none_value = values[31:0];
+          if (v == count - 1) all_value = values[32 * (v % 8) +: 32];
+          if (found < 0 && values[32 * (v % 8) +: 32] === held) found = v;
+        end
+        expect_pointer += (count + 7) / 8;
+
+        if (!router.remote_known[line + i]) continue;
+        if (found < 0) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("banked word %0d holds 0x%08x after the core reset, which no prefix of its updates leaves (%0d values allowed, 0x%08x with none, 0x%08x with all)",
+                           word, held, count, none_value, all_value));
+        end else if (count > 1) begin
+          if (found == 0) kept_none++;
+          else if (found == count - 1) kept_all++;
+          else kept_part++;
+        end
+      end
+    end
+    if (bad > 4) fail($sformatf("%0d of %0d banked words from %0d hold no prefix of their updates", bad, 8 * flits, first_word));
+
+    $display("tb: %0t: banked words %0d to %0d after the core reset: %0d kept none of their updates, %0d a part, %0d all",
+             $time, first_word, first_word + 8 * flits - 1, kept_none, kept_part, kept_all);
+    if (kept_part == 0)
+      fail($sformatf("no banked word from %0d to %0d kept only part of its updates, so the core reset missed the update stream",
+                     first_word, first_word + 8 * flits - 1));
+  endtask
+
   function automatic string figure_name(input int number);
     case (number)
       0: return "lanes";
@@ -898,6 +967,8 @@ module spt_tile_tb;
         end
 
         CMD_CHECK: check_remote(c, int'(b));
+
+        CMD_CHECK_PREFIX: check_prefix(c, int'(b));
 
         CMD_FIGURE: begin
           register_read(a, value);
