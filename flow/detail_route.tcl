@@ -106,12 +106,58 @@ proc stock_schedule {} {
   return $rows
 }
 
+# Start the step mode on a routed database with an incremental pass
+# On a routed database the router can stop with DRT-1231 on a pin whose wire
+# reaches into a worker while its access points lie outside it (r25, 16
+# minutes into the pass, on a flip-flop's D pin of a net that no pass had
+# flagged). The wires of such pins' nets are removed, so that the pass routes
+# those nets again, and the step mode starts over, up to ten times.
+proc incremental_pass {size offset maze drc marker fixed decay guide} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set log [format "%s/5_2_route_incremental_%d.log" $::env(LOG_DIR) $attempt]
+    utl::teeFileBegin $log
+    set failed [catch {
+      detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+      drt::detailed_route_step_drt $size $offset $maze $drc $marker $fixed $decay 3 $guide
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set stream [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$attempt == 10 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, whose cell is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 on $pin, which has no net to route again"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "Detailed route: attempt $attempt stopped on $pin; [[$iterm getNet] getName] is routed again"
+    }
+  }
+}
+
 proc stepwise_route {cap dense last done incremental deadline} {
-  detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   set violations -1
   set reason schedule
   set estimate 0
   set schedule [stock_schedule]
+  if {!$incremental} {
+    detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  }
 
   # A routed database holds no violation markers, so a pass that rips up by
   # marker would skip every worker. The stock route turns its first three
@@ -121,7 +167,7 @@ proc stepwise_route {cap dense last done incremental deadline} {
   if {$incremental} {
     lassign [lindex $schedule 0] size offset maze drc marker fixed decay ripup guide
     set start [clock seconds]
-    drt::detailed_route_step_drt [expr {min($size, $cap)}] $offset $maze $drc $marker $fixed $decay 3 $guide
+    incremental_pass [expr {min($size, $cap)}] $offset $maze $drc $marker $fixed $decay $guide
     set violations [drt::detailed_route_num_drvs]
     set took [expr {[clock seconds] - $start}]
     puts [format "Detailed route: incremental check pass after stock pass %d: %d violations, %d s" \
