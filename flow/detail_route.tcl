@@ -35,6 +35,24 @@ if {$latest eq ""} {
 if {![grt::have_routes]} {
   utl::error FLW 971 "The database has no global route guides"
 }
+
+# Route again the nets of pins that stopped an earlier incremental pass
+if {$latest ne "" && [file exists $::snapshots/no_access_pins.txt]} {
+  set stream [open $::snapshots/no_access_pins.txt]
+  foreach pin [split [string trim [read $stream]] "\n"] {
+    set split [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      puts "Detailed route: [[$iterm getNet] getName] is routed again, since $pin stopped an earlier pass"
+    }
+  }
+  close $stream
+}
 set_propagated_clock [all_clocks]
 
 # Number this run's snapshot folders after the earlier ones
@@ -146,6 +164,9 @@ proc incremental_pass {size offset maze drc marker fixed decay guide} {
         odb::dbWire_destroy $wire
       }
       puts "Detailed route: attempt $attempt stopped on $pin; [[$iterm getNet] getName] is routed again"
+      set record [open $::snapshots/no_access_pins.txt a]
+      puts $record $pin
+      close $record
     }
   }
 }
@@ -172,7 +193,7 @@ proc stepwise_route {cap dense last done incremental deadline} {
     set took [expr {[clock seconds] - $start}]
     puts [format "Detailed route: incremental check pass after stock pass %d: %d violations, %d s" \
       $done $violations $took]
-    set estimate [expr {3 * $took}]
+    set estimate [expr {2 * $took}]
   }
 
   set pass 0
@@ -195,10 +216,11 @@ proc stepwise_route {cap dense last done incremental deadline} {
     if {$pass == 2 || $pass == 3} {
       continue
     }
-    # Stop where the next pass would end after the deadline, with 15 minutes
-    # left to write the database. A repair pass after the first pass or the
-    # incremental one took up to 2.5 times as long as it (r21).
-    if {$deadline ne "" && [clock seconds] + $estimate + 900 > $deadline} {
+    # Stop where the next pass would end after the deadline, with 25 minutes
+    # left to free the router's memory and write the database (freeing a
+    # failed pass took 10 minutes with the machine swapping, r25). The first repair pass took 2.5 times as long
+    # as the first pass (r21), and is taken as twice the incremental pass.
+    if {$deadline ne "" && [clock seconds] + $estimate + 1500 > $deadline} {
       puts [format "Detailed route: stopped before stock pass %d, which would end after the deadline\
         (about %d s, %d s left)" $pass $estimate [expr {$deadline - [clock seconds]}]]
       set reason deadline
