@@ -73,6 +73,8 @@ r24     6        place  -42.3       n/a       n/a        n/a    n/a       not ro
 r24     6        cts    -62.2       n/a       n/a        -2.6   n/a       not routed  n/a
 r24     6        grt    -88.7       n/a       n/a        -36.1  0         not routed  n/a
 r24     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
+r26     6        synth  n/a         n/a       n/a        n/a    n/a       not routed  28,463 (4)
+r26     6        synth  n/a         n/a       n/a        n/a    n/a       not routed  25,905 (4)
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -84,7 +86,9 @@ its figures through the first pass of detailed route, and r23 ran it again to
 GDS, sign-off and views with the route stopped after that pass. (2) r12's and
 r23's routed figures are from extracted parasitics, before any ECO: r12's hold
 at FF with 236 failing endpoints, r23's with 1,377. (3) the worst slack when the
-stage's repair was stopped.
+stage's repair was stopped. (4) synthesis area with the macros, against
+27,564 um2 for the flow's synthesis of the same RTL: r26's first row with the
+ABC area script, its second flat.
 
 Records of the runs that decided something:
 
@@ -103,6 +107,7 @@ Records of the runs that decided something:
 - :doc:`r17_registered_results` (r17 to r20)
 - :doc:`r21_stepwise_route` (r21 and r22)
 - :doc:`r23_first_pass_handoff` (r23 and r24)
+- :doc:`r25_resumed_route` (r25 and r26)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r12, which

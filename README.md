@@ -110,7 +110,7 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Port registers from the mean arrival | 45.5 ps | 66.3 ps at SS (4 of 882 over) | r23 routed, sign-off `clocks` |
 | Clock pin slew, TT | 60 ps | 76.75 ps (28 of 27,343 pins over) | r23 routed, sign-off `clocks` |
 | Routing, DRC, LVS | clean | 40,743 LEF rule violations, 1,649 DRC violations beyond the stock classes, 2,352 shorts | r23, sign-off |
-| Hand-off views and their checks | built from the routed database | LEF and Liberty (SS, TT, FF) in `views/`, equal to the rebuilt ones in sign-off; pin order and timing model pass, and each fails on its planted case | r23, `make views`, `make views-cases` |
+| Hand-off views and their checks | built from the routed database | LEF and Liberty (SS, TT, FF) in `views/`, written without the SDC's input drivers and output loads and equal to the rebuilt ones in sign-off; output arcs within 1.0 to 3.1 ps of OpenSTA at SS; pin order and timing model pass (broadcast hop: 324.6 ps setup at SS, 38.7 ps hold at FF), and each fails on its planted case | r23's database with commit d9a3c4a, `make views`, `make views-cases` |
 
 ## Tools
 
