@@ -80,7 +80,14 @@ flow (hierarchical, ABC speed script)        139,355  27,178      27,564
 ABC area script (``ABC_AREA=1``)             154,653  27,178      28,463
 flat (``SYNTH_HIERARCHICAL=0``)              124,469  27,009      25,905
 flat with the ABC area script                132,918  27,009      26,112
+modules under 3,000 cells flattened          134,278  27,051      26,839
+modules under 10,000 cells flattened         130,043  27,017      26,408
 ===========================================  =======  ==========  =========
+
+The last two rows set ``SYNTH_MINIMUM_KEEP_SIZE``, which flattens every module
+below that size into its parent (the flow keeps every module, size 0). At
+10,000 cells the scratchpad, the stream engine, the IROB, the delivery buffer
+and the A feeder stay modules, and the banks and lanes are flattened.
 
 The area script gives more cells and more area here: it maps with
 ``map -B 0.9`` onto a library without the ``xp`` cells, and 5,600 more
@@ -92,4 +99,4 @@ The rest comes from logic that crosses the units' boundaries: for example,
 Flat synthesis keeps the names of flip-flops, clock gates and macros with dots
 for slashes, but names every other gate by number, so the route-violation map,
 the power by unit and the placement scripts that match unit paths would need
-changing. Neither variant was placed.
+changing. None of the variants was placed.
