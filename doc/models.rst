@@ -14,8 +14,7 @@ Message model
 
 ``model/messages.m`` describes the units as state machines that exchange
 messages in any order and with any delay. The stream engine issues vectors
-against each lane's A credits, the IROB holds them, each bank grants its oldest
-request, an update holds its bank for a write slot, and the delivery buffer
+against each lane's A credits, the IROB holds them, and the delivery buffer
 writes whole vectors into the lane FIFOs in vector order. The lanes pop A and
 B entries with any join decision, and the B stream is multicast to both lanes.
 The fill and drain engine talks to the link layer, which talks to a router and
@@ -23,59 +22,95 @@ a remote memory that answers in any order and may drop or answer a packet that
 carries poison. A core reset and a link reset can start at every step. A
 message that arrives in a state that does not expect it stops the run.
 
-The model is checked in three scopes, because all parts together do not
-finish in five minutes.
+The banks move together, one cycle in each step, by the write-back rules of
+the specification. Each bank has its request register (T2), its update stage
+(T3) and a write-back buffer of ``WB_DEPTH`` entries. A hit loads
+``forward_word`` at the end of T2 from its entry or from the result of the
+update in T3, as the RTL does. The lowest valid entry drains in a cycle with
+an empty request register and stays valid when T3 writes it in that cycle.
+Every bank grants its oldest request or nothing, an update only while the room
+rule allows it and a read only while ``hold_access`` is clear. A fill or drain
+flit covers one row of every bank. It blocks every IROB grant while it waits
+and claims all banks in the first cycle in which none holds access. The drain
+engine starts its flit only when the stream has stopped and the IROB, every
+bank's pipeline and every buffer are empty. The RTL sets both hold flags as
+registers from the next state, so the model computes them from its registers,
+which gives the same values at every edge.
+
+Every gather and every update carries the word that it must see, taken from a
+program-order reference when its vector is issued. A fill takes its place in
+program order where it claims the banks, so the requests of its word that are
+not yet granted are replayed on top of the fill data. A core reset keeps the
+SRAM words, clears the valid bits, drops all work in flight and sets the
+reference to the SRAM. An entry that a faulty reset leaves behind is marked,
+and using or draining it stops the run.
+
+The write-back buffer adds two stages and the entries to every bank, and the
+first design's sizes of two A entries and two delivery entries no longer
+finish in five minutes (more than 16 million states). The runs therefore use
+one entry of each. The indirect path and the link layer together do not
+finish either, even on one bank, so ``messages_flits`` lets the stream issue
+only two vectors (``VECTOR_BUDGET``) and gives the link one credit each way.
 
 ==================  ===============================================================
 Run                 Scope
 ==================  ===============================================================
-messages_indirect   IROB, banks, update write slots, delivery buffer, A credits,
-                    drain, and a core reset at any step
+messages_indirect   IROB, two banks of one row with their write-back buffers,
+                    delivery buffer, A credits, fill and drain flits, and a
+                    core reset at any step
 messages_join       the same with the B multicast and the join steps, data values
                     removed
+messages_buffer     the same as messages_indirect on one bank of two rows, so that
+                    entries of both rows share the buffer, with flits of either row
+messages_room       one bank of two rows with a buffer of one entry, so that the
+                    room rule decides whether an update finds an entry
+messages_flits      fill and drain through the link layer, router and remote memory
+                    together with two vectors on one bank, and one core or link
+                    reset at any step
 messages_link       fill and drain engine, link layer, router and remote memory,
-                    with up to three core or link resets at any step
+                    with flits through idle banks and up to three core or link
+                    resets at any step
 ==================  ===============================================================
 
 ==========================  =========================================
 Item                        Size in the model
 ==========================  =========================================
-Lanes, banks                2 lanes, 2 banks of one word each
+Lanes, banks                2 lanes, 2 banks of one row, or 1 bank of
+                            two rows
 IROB, input queue           2 vectors, no queue
-Delivery buffer             2 entries, as many as a lane has A entries
-A FIFO, B FIFO              2 and 1 entries
+Delivery buffer             1 entry, as many as a lane has A entries
+A FIFO, B FIFO              1 entry each
+Write-back buffer           2 entries a bank, 1 in messages_room
 Requests                    READ, ADD and TERM, values modulo 2
-Request and response        2 credits each way, 1 tag, one data flit
-credits                     per packet
-Remote memory               holds 2 requests
+Request and response        2 credits each way (1 in messages_flits),
+credits                     1 tag, one data flit per packet
+Remote memory               holds 2 requests (1 in messages_flits)
 Generation                  2 bits
 ==========================  =========================================
 
 The runs check these properties:
 
-* Ownership. A fill never writes a bank in an update's write slot, and no
-  credit counter or buffer overflows on either side of the link.
-* Data. A gather returns the value of every earlier update, a drain sees
-  every update issued before it, and idle banks equal a program-order
-  reference. A response is taken only by the request that it answers, which a
-  count of generation changes that never wraps checks.
+* Ownership. A fill never writes a word whose update result is still in T3 or
+  in the buffer, a waiting flit and an IROB grant never take one bank in one
+  cycle, every update finds an entry, no two entries of a bank hold one row,
+  and no credit counter or buffer overflows on either side of the link.
+* Data. A gather and an update see the word of the last earlier update of
+  their word, a drain sees every update issued before it, idle banks equal the
+  reference, and no entry survives a core reset. A response is taken only by
+  the request that it answers, which a count of generation changes that never
+  wraps checks.
 * Order. The router sees whole packets after any reset, and no response flit
   outside a packet is taken.
 * Progress. Every lane can always reach a cycle with both FIFOs holding data,
   every transfer ends, and the indirect path empties. Resets are counted, so
   these properties cannot be met by a reset alone.
 
-The message model still holds the first design's update, which keeps its bank
-for a read slot and the write slot after it. Its runs therefore do not check
-the write-back buffer or the flit block against the link layer,
-the lane credits and the B multicast. The buffer rules are checked in the
-pipeline model only, which has no link layer.
-
 The model leaves out the input queue (a vector waits for a free IROB slot),
 plain writes, min and max (they take the same slots as add), the response
-error bit, and the delay of the credit register. The indirect runs hold no
-fill, because the fill's slot ownership and its free order against gathers are
-checked cycle by cycle in the pipeline model.
+error bit, the delay of the credit register and the fixed read latency. Like
+the pipeline model, it drains the lowest valid entry instead of shifting the
+entries in age order, and a flit covers every bank, where the RTL claims 8 of
+16.
 
 The model assumes one rule of the system around the tile: a generation change
 never makes the current value equal to the generation of a response that is
@@ -153,7 +188,8 @@ case are not model-checked, and neither are add and max as separate
 operations or the read data select to the delivery buffer. The model takes a
 hit's old word from its entry in T3, where the RTL loads a copy of it at the
 end of T2 (``forward_word``). An assertion in ``spt_bank`` holds the copy equal
-to the target entry in T3 in every bench run.
+to the target entry in T3 in every bench run, and the message model loads the
+copy as the RTL does.
 
 The buffer run uses ``WB_DEPTH`` 3 so that its two rows never fill the
 buffer, and the read and fill faults below need a bank with entries while no
@@ -278,7 +314,7 @@ Murphi verifiers are compiled with ``-O2 -mcx16`` and run with two threads.
 ====================================  ==========================================
 Command                               What it does
 ====================================  ==========================================
-``make model``                        all seven runs, the rate tables and the
+``make model``                        all ten runs, the rate tables and the
                                       queue proof
 ``make -C model model-faults``        each fault switch in turn, which must
                                       stop its run with the expected error
@@ -297,27 +333,34 @@ derives each run from them.
 Results
 -------
 
-============================  ==========  ===========  ======
-Run                           States      Rules fired  Time
-============================  ==========  ===========  ======
-messages_link                    174,080      695,054    2 s
-messages_indirect              1,528,192    7,180,456   64 s
-messages_join                  1,528,192    8,212,800   62 s
-pipeline_data                  6,167,760   24,349,464  202 s
-pipeline_buffer                4,536,204   26,251,932  154 s
-pipeline_room                    202,444      523,564    5 s
-pipeline_order                 1,541,940    6,087,366  203 s
-============================  ==========  ===========  ======
+============================  ==========  ===========  ======  ========
+Run                           States      Rules fired  Time    Memory
+============================  ==========  ===========  ======  ========
+messages_link                    264,730    1,111,774    5 s     25 MB
+messages_indirect              3,629,688   15,819,028  194 s    334 MB
+messages_join                  3,629,688   17,653,210  196 s    333 MB
+messages_buffer                2,752,864   12,393,176  150 s    243 MB
+messages_room                  1,255,424    5,625,912   78 s    101 MB
+messages_flits                 1,076,758    5,587,842   29 s     86 MB
+pipeline_data                  6,167,760   24,349,464  214 s    428 MB
+pipeline_buffer                4,536,204   26,251,932  164 s    340 MB
+pipeline_room                    202,444      523,564    6 s     18 MB
+pipeline_order                 1,541,940    6,087,366  213 s    109 MB
+============================  ==========  ===========  ======  ========
 
-The runs were made from an empty build folder with ``make model
-model-faults LIMIT=900 THREADS=2`` on the registered write-back rules (commit
-ebbfdb1), while a placement and the bench's mutants ran on the machine. Every
-run ends with no error, and the queue proof passes. The pipeline runs are the
-closest to the limit of 300 s on a loaded machine, so run them there with a
-higher ``LIMIT``. Each of the twenty-one fault runs stops
-with the expected error, which shows that the checks can fail. The write-back
-buffer faults run on the scope of pipeline_buffer, and the two room faults on
-that of pipeline_room.
+The runs were made target by target from ``model/Makefile`` with two threads
+and the default limit of 300 s, after the message model took the write-back
+buffer, while a detailed route used 12 of the machine's 15 cores and nearly
+all of its memory. Each verifier ran with its address space capped at 4 GB,
+and the memory column gives its peak resident size. Every run ends with no error, and
+the queue proof passes. The indirect, join and pipeline runs take about two
+thirds of the limit on a loaded machine, so run them there with a higher
+``LIMIT``. Each of the twenty-six fault runs stops with the expected error,
+which shows that the checks can fail. In the pipeline model the write-back
+buffer faults run on the scope of pipeline_buffer and the two room faults on
+that of pipeline_room. In the message model ``NO_ROOM_CHECK`` runs on the
+scope of messages_room, ``NO_CLEAR_ON_RESET`` on that of messages_flits, and
+the other buffer faults on that of messages_indirect.
 
 ===============================  ================================================
 Fault switch                     Error that stops the run
@@ -325,7 +368,8 @@ Fault switch                     Error that stops the run
 ``SHARED_A``                     lanes 0 and 1 can never step again
 ``DRAIN_EARLY``                  drain misses an earlier update (both models)
 ``FILL_IGNORES_MASK``            fill and update write one bank slot (message
-                                 model)
+                                 model, a fill flit claims its banks while
+                                 they hold access)
 ``CREDITS_ON_CORE_RESET``        request credits are not conserved
 ``NO_PADDING``                   router sees a header inside a packet
 ``NO_GENERATION_CHECK``          response of an old generation taken
@@ -334,18 +378,18 @@ Fault switch                     Error that stops the run
 ``BYPASS_PAST_QUEUE``            bank grants out of program order
 ``AGE_BY_SLOT``                  bank grants out of program order
 ``NO_FORWARD``                   update reads a stale word (no forwarding on a
-                                 hit)
+                                 hit, both models)
 ``NO_T3_COMPARE``                update reads a stale word (T2 does not compare
-                                 with the update in T3)
+                                 with the update in T3, both models)
 ``READ_PAST_BUFFER``             gather misses an earlier write (a gather is
                                  granted while the buffer holds entries)
 ``FILL_IGNORES_BUFFER``          idle banks match the reference fails (a fill
                                  claims a bank with a buffered entry)
 ``DRAIN_DROPS_MERGE``            idle banks match the reference fails (a drain
                                  clears an entry that T3 overwrites)
-``NO_CLEAR_ON_RESET``            an entry survives a core reset
+``NO_CLEAR_ON_RESET``            an entry survives a core reset (both models)
 ``NO_ROOM_CHECK``                write-back buffer overflows (a grant pushes the
-                                 update in T2 into a full buffer)
+                                 update in T2 into a full buffer, both models)
 ``ROOM_IGNORES_T2``              write-back buffer overflows (the room rule
                                  leaves out the update in the request register)
 ``READ_PAST_T3``                 gather misses an earlier write (``hold_access``
@@ -353,7 +397,7 @@ Fault switch                     Error that stops the run
                                  writes, so a read is granted behind it)
 ``FLIT_NO_BLOCK``                flit and IROB grant one bank (a waiting flit
                                  does not block IROB grants, so one is made in
-                                 its claim cycle)
+                                 its claim cycle, both models)
 ===============================  ================================================
 
 The reservation loop model gives these reads per lane cycle with the delivery

@@ -10,8 +10,8 @@ BUILD ?= ../build/model
 LIMIT ?= 300
 
 # Runs of the message model and the pipeline model
-RUNS := messages_link messages_indirect messages_join pipeline_data pipeline_buffer \
-        pipeline_room pipeline_order
+RUNS := messages_link messages_indirect messages_join messages_buffer messages_room \
+        messages_flits pipeline_data pipeline_buffer pipeline_room pipeline_order
 
 messages_link_SOURCE := messages.m
 messages_link_SETTINGS := CHECK_INDIRECT=false CHECK_LINK=true CHECK_FILL=true RESET_BUDGET=3
@@ -21,6 +21,18 @@ messages_indirect_SETTINGS :=
 
 messages_join_SOURCE := messages.m
 messages_join_SETTINGS := CHECK_JOIN=true VALUES=1
+
+messages_buffer_SOURCE := messages.m
+messages_buffer_SETTINGS := BANKS=1 ROWS=2
+
+messages_room_SOURCE := messages.m
+messages_room_SETTINGS := BANKS=1 ROWS=2 WB_DEPTH=1
+
+# Both sides of the link together do not finish, so the stream issues two
+# vectors to one bank and the link has one credit each way
+messages_flits_SOURCE := messages.m
+messages_flits_SETTINGS := CHECK_LINK=true VECTOR_BUDGET=2 BANKS=1 REQUEST_CREDITS=1 \
+                           RESPONSE_CREDITS=1 REMOTE_DEPTH=1
 
 pipeline_data_SOURCE := pipeline.m
 pipeline_data_SETTINGS := CHECK_LIVENESS=false CHECK_FILL=false
@@ -40,6 +52,9 @@ pipeline_order_SETTINGS := VALUES=1 CHECK_FILL=false
 FAULTS := fault_shared_a fault_drain_early fault_fill_slot fault_core_reset_credits \
           fault_no_padding fault_no_generation fault_stale_generation \
           fault_response_across_reset \
+          fault_messages_no_forward fault_messages_no_t3_compare \
+          fault_messages_no_room_check fault_messages_flit_no_block \
+          fault_messages_no_clear_on_reset \
           fault_pipeline_drain fault_bypass fault_age \
           fault_no_forward fault_no_t3_compare fault_read_past_buffer \
           fault_fill_past_buffer fault_drain_drops_merge fault_no_clear_on_reset \
@@ -77,6 +92,27 @@ fault_stale_generation_EXPECT := of an old generation taken
 fault_response_across_reset_SOURCE := messages.m
 fault_response_across_reset_SETTINGS := $(messages_link_SETTINGS) KEEP_RESPONSE_ON_CORE_RESET=true
 fault_response_across_reset_EXPECT := of an old generation taken
+
+# Write-back buffer faults in the message model
+fault_messages_no_forward_SOURCE := messages.m
+fault_messages_no_forward_SETTINGS := NO_FORWARD=true
+fault_messages_no_forward_EXPECT := update reads a stale word
+
+fault_messages_no_t3_compare_SOURCE := messages.m
+fault_messages_no_t3_compare_SETTINGS := NO_T3_COMPARE=true
+fault_messages_no_t3_compare_EXPECT := update reads a stale word
+
+fault_messages_no_room_check_SOURCE := messages.m
+fault_messages_no_room_check_SETTINGS := $(messages_room_SETTINGS) NO_ROOM_CHECK=true
+fault_messages_no_room_check_EXPECT := write-back buffer overflows
+
+fault_messages_flit_no_block_SOURCE := messages.m
+fault_messages_flit_no_block_SETTINGS := FLIT_NO_BLOCK=true
+fault_messages_flit_no_block_EXPECT := flit and IROB grant one bank
+
+fault_messages_no_clear_on_reset_SOURCE := messages.m
+fault_messages_no_clear_on_reset_SETTINGS := $(messages_flits_SETTINGS) NO_CLEAR_ON_RESET=true
+fault_messages_no_clear_on_reset_EXPECT := an entry survives a core reset
 
 fault_pipeline_drain_SOURCE := pipeline.m
 fault_pipeline_drain_SETTINGS := DRAIN_EARLY=true

@@ -3,13 +3,16 @@
 const
   -- Sizes
   LANES: 2;
-  WORDS: 2;
+  BANKS: 2;
+  ROWS: 1;
+  WORDS: BANKS * ROWS;
   VALUES: 2;
-  A_DEPTH: 2;
+  A_DEPTH: 1;
   B_DEPTH: 1;
   QUEUE_DEPTH: 0;
   IROB_SLOTS: 2;
-  DELIVERY_DEPTH: 2;
+  DELIVERY_DEPTH: 1;
+  WB_DEPTH: 2;
   REQUEST_CREDITS: 2;
   RESPONSE_CREDITS: 2;
   REMOTE_DEPTH: 2;
@@ -21,9 +24,10 @@ const
   -- Parts of the tile under check
   CHECK_INDIRECT: true;
   CHECK_JOIN: false;
-  CHECK_FILL: false;
+  CHECK_FILL: true;
   CHECK_LINK: false;
   RESET_BUDGET: 1;
+  VECTOR_BUDGET: 0;
 
   -- Faults, each of which a check must catch
   SHARED_A: false;
@@ -34,18 +38,30 @@ const
   NO_GENERATION_CHECK: false;
   STALE_GENERATION: false;
   KEEP_RESPONSE_ON_CORE_RESET: false;
+  NO_FORWARD: false;
+  NO_T3_COMPARE: false;
+  NO_ROOM_CHECK: false;
+  NO_CLEAR_ON_RESET: false;
+  FLIT_NO_BLOCK: false;
 
 type
   Lane: 0..LANES-1;
+  Bank: 0..BANKS-1;
+  Row: 0..ROWS-1;
   Word: 0..WORDS-1;
   Value: 0..VALUES-1;
   Generation: 0..GENERATIONS-1;
   Epoch: 0..RESET_BUDGET;
   DeliveryCount: 0..DELIVERY_DEPTH;
   DeliveryIndex: 0..DELIVERY_DEPTH-1;
+  VectorCount: 0..VECTOR_BUDGET;
+  BufferIndex: 0..WB_DEPTH-1;
+  BufferCount: 0..WB_DEPTH;
 
   Op: enum { READ, ADD, TERM };
 
+  -- The expect field holds the word that a gather must return or that an
+  -- update must read, in program order
   Request: record
     op: Op;
     word: Word;
@@ -60,6 +76,37 @@ type
   Entry: record
     holds: array [Lane] of boolean;
     waiting: array [Lane] of boolean;
+  end;
+
+  Access: enum { ACCESS_READ, ACCESS_ADD, ACCESS_FILL, ACCESS_DRAIN };
+
+  -- Bank request register (T2)
+  BankRequest: record
+    access: Access;
+    row: Row;
+    lane: Lane;
+    entry: DeliveryIndex;
+    expect: Value;
+  end;
+
+  -- Update in T3 with its T2 compare result. The index stays undefined
+  -- when a miss finds no free entry, which the room rule must prevent. The
+  -- SRAM word is kept only on a miss, so that hits do not split states by
+  -- a word that nothing uses.
+  Stage3: record
+    row: Row;
+    hit: boolean;
+    index: BufferIndex;
+    read_word: Value;
+    forward_word: Value;
+    expect: Value;
+  end;
+
+  -- Stale marks an entry that a core reset left behind
+  BufferEntry: record
+    row: Row;
+    word: Value;
+    stale: boolean;
   end;
 
   LaneState: record
@@ -104,14 +151,19 @@ var
   delivery: array [DeliveryIndex] of Entry;
   delivery_count: DeliveryCount;
 
-  -- Banks and the program-order reference
-  memory: array [Word] of Value;
-  write_slot: array [Word] of Value;
-  reference: array [Word] of Value;
-  known: array [Word] of boolean;
+  -- Vectors that the stream may still issue, when the run bounds them
+  vectors_left: VectorCount;
 
-  -- Fill and drain engine
+  -- Banks, their write-back buffers and the program-order reference
+  bank_request: array [Bank] of BankRequest;
+  stage3: array [Bank] of Stage3;
+  buffer: array [Bank] of array [BufferIndex] of BufferEntry;
+  memory: array [Word] of Value;
+  reference: array [Word] of Value;
+
+  -- Fill and drain engine. A flit covers one row of every bank.
   xfer: Xfer;
+  xfer_row: Row;
 
   -- Resets are counted, because a liveness property that a reset can
   -- always meet would prove nothing
@@ -169,6 +221,22 @@ begin
   return (c - 1) % WORDS;
 end;
 
+-- Consecutive words fall in different banks
+function bank_of(w: Word): Bank;
+begin
+  return w % BANKS;
+end;
+
+function row_of(w: Word): Row;
+begin
+  return w / BANKS;
+end;
+
+function word_at(b: Bank; r: Row): Word;
+begin
+  return r * BANKS + b;
+end;
+
 function takes_entry(op: Op): boolean;
 begin
   return op = READ | op = TERM;
@@ -193,39 +261,79 @@ begin
   return !needs_entry | delivery_count < DELIVERY_DEPTH;
 end;
 
--- Indirect requests not yet done on one word
-function word_busy(w: Word): boolean;
+------------------------------------------------------------------------
+-- Bank state and hold flags
+
+function valid_entries(b: Bank): BufferCount;
+var count: BufferCount;
 begin
-  if !isundefined(write_slot[w]) then
-    return true;
-  end;
-  for q := 0 to QUEUE_DEPTH do
-    if q < queue_count then
-      for l: Lane do
-        if !isundefined(queue[q].slot[l].op) & queue[q].slot[l].op != TERM
-           & queue[q].slot[l].word = w then
-          return true;
-        end;
-      end;
+  count := 0;
+  for i: BufferIndex do
+    if !isundefined(buffer[b][i].row) then
+      count := count + 1;
     end;
   end;
-  for s := 0 to IROB_SLOTS - 1 do
-    if s < irob_count then
-      for l: Lane do
-        if !isundefined(irob[s].slot[l].op) & irob[s].slot[l].op != TERM
-           & irob[s].slot[l].word = w then
-          return true;
-        end;
+  return count;
+end;
+
+function update_in_t2(b: Bank): boolean;
+begin
+  return !isundefined(bank_request[b].access) & bank_request[b].access = ACCESS_ADD;
+end;
+
+function update_in_t3(b: Bank): boolean;
+begin
+  return !isundefined(stage3[b].row);
+end;
+
+-- The RTL registers both flags from the next state, so at each edge they
+-- equal these functions of the registers
+function hold_access(b: Bank): boolean;
+begin
+  return valid_entries(b) > 0 | update_in_t2(b) | update_in_t3(b);
+end;
+
+-- Every update in T2 and T3 can take an entry before the next drain, so
+-- both count against the depth
+function hold_update(b: Bank): boolean;
+begin
+  return !NO_ROOM_CHECK
+    & valid_entries(b) + (update_in_t3(b) ? 1 : 0) + (update_in_t2(b) ? 1 : 0)
+      >= WB_DEPTH;
+end;
+
+-- A buffered result or the update in T3 still owns the word's SRAM slot
+function update_owns(b: Bank; r: Row): boolean;
+begin
+  return (update_in_t3(b) & stage3[b].row = r)
+    | exists i: BufferIndex do
+        !isundefined(buffer[b][i].row) & buffer[b][i].row = r
       end;
-    end;
-  end;
-  return false;
+end;
+
+function bank_requested(b: Bank): boolean;
+begin
+  return exists s: 0..IROB_SLOTS-1 do exists l: Lane do
+    s < irob_count & !isundefined(irob[s].slot[l].op)
+    & bank_of(irob[s].slot[l].word) = b
+  end end;
+end;
+
+function bank_empty(b: Bank): boolean;
+begin
+  return isundefined(bank_request[b].access) & !update_in_t3(b)
+    & valid_entries(b) = 0;
 end;
 
 function path_empty(): boolean;
 begin
   return queue_count = 0 & irob_count = 0
-         & forall w: Word do isundefined(write_slot[w]) end;
+         & forall b: Bank do bank_empty(b) end;
+end;
+
+function flit_waiting(): boolean;
+begin
+  return xfer = FILL_WRITE | xfer = DRAIN_READ;
 end;
 
 function lane_reserved(l: Lane): 0..DELIVERY_DEPTH;
@@ -242,17 +350,49 @@ begin
   return count;
 end;
 
--- Bring the reference back to the banks once a word has no pending request
-procedure settle_reference();
+-- Apply one request to a running word in program order
+procedure apply(var r: Request; var word: Value);
 begin
-  for w: Word do
-    if !known[w] & !word_busy(w) then
-      reference[w] := memory[w];
-      known[w] := true;
-    end;
+  switch r.op
+  case READ:
+    r.expect := word;
+  case ADD:
+    r.expect := word;
+    word := (word + 1) % VALUES;
+  case TERM:
   end;
 end;
 
+-- A fill claims its banks ahead of every request that is not yet granted,
+-- so replay those requests of its word on top of the fill data
+procedure rebase(w: Word);
+var word: Value;
+begin
+  word := FILL_VALUE;
+  for s := 0 to IROB_SLOTS - 1 do
+    if s < irob_count then
+      for l: Lane do
+        if !isundefined(irob[s].slot[l].op) & irob[s].slot[l].word = w then
+          apply(irob[s].slot[l], word);
+        end;
+      end;
+    end;
+  end;
+  for q := 0 to QUEUE_DEPTH do
+    if q < queue_count then
+      for l: Lane do
+        if !isundefined(queue[q].slot[l].op) & queue[q].slot[l].op != TERM
+           & queue[q].slot[l].word = w then
+          apply(queue[q].slot[l], word);
+        end;
+      end;
+    end;
+  end;
+  reference[w] := word;
+end;
+
+-- A core reset clears every valid bit and drops all work in flight, so the
+-- SRAM becomes the reference
 procedure clear_indirect();
 begin
   stream_running := false;
@@ -268,16 +408,26 @@ begin
   irob_count := 0;
   undefine delivery;
   delivery_count := 0;
-  undefine write_slot;
-  for w: Word do
-    reference[w] := memory[w];
-    known[w] := true;
+  undefine bank_request;
+  undefine stage3;
+  for b: Bank do
+    for i: BufferIndex do
+      if NO_CLEAR_ON_RESET then
+        if !isundefined(buffer[b][i].row) then
+          buffer[b][i].stale := true;
+        end;
+      else
+        undefine buffer[b][i];
+      end;
+    end;
   end;
+  reference := memory;
 end;
 
 procedure end_transfer();
 begin
   xfer := XFER_IDLE;
+  xfer_row := 0;
 end;
 
 procedure advance_generation();
@@ -347,10 +497,11 @@ begin
   for w: Word do
     memory[w] := 0;
   end;
+  undefine buffer;
   clear_indirect();
-  xfer := XFER_IDLE;
+  end_transfer();
   resets_left := RESET_BUDGET;
-
+  vectors_left := VECTOR_BUDGET;
   core_reset := false;
   link_up := true;
   generation := 0;
@@ -415,6 +566,7 @@ end;
 ruleset code: 1..VECTOR_CODES-1 do
   rule "issue vector"
     stream_running & vector_allowed(code)
+    & (VECTOR_BUDGET = 0 | vectors_left > 0)
     & (queue_count < QUEUE_DEPTH | (queue_count = 0 & irob_count < IROB_SLOTS))
   ==>
   var
@@ -426,6 +578,9 @@ ruleset code: 1..VECTOR_CODES-1 do
     undefine vector;
     undefine entry;
     needs_entry := false;
+    if VECTOR_BUDGET > 0 then
+      vectors_left := vectors_left - 1;
+    end;
 
     -- Apply the vector to the reference in lane order
     for l: Lane do
@@ -436,15 +591,7 @@ ruleset code: 1..VECTOR_CODES-1 do
         vector.slot[l].op := choice_op(c);
         if choice_op(c) != TERM then
           vector.slot[l].word := choice_word(c);
-        end;
-        alias w: vector.slot[l].word do
-          switch choice_op(c)
-          case READ:
-            if known[w] then vector.slot[l].expect := reference[w]; end;
-          case ADD:
-            reference[w] := (reference[w] + 1) % VALUES;
-          case TERM:
-          end;
+          apply(vector.slot[l], reference[choice_word(c)]);
         end;
         if takes_entry(choice_op(c)) then
           needs_entry := true;
@@ -471,14 +618,6 @@ ruleset code: 1..VECTOR_CODES-1 do
   end;
 end;
 
-function bank_requested(w: Word): boolean;
-begin
-  return exists s: 0..IROB_SLOTS-1 do exists l: Lane do
-    s < irob_count & !isundefined(irob[s].slot[l].op)
-    & irob[s].slot[l].word = w
-  end end;
-end;
-
 -- Remove the vector in IROB slot s and load the queue head in its place
 procedure retire_vector(s: 0..IROB_SLOTS-1);
 begin
@@ -501,53 +640,194 @@ begin
   end;
 end;
 
--- One bank cycle: pending update writes land, then every other bank
--- grants its oldest request, by vector and then lane
+-- The oldest request of a bank, by vector and then lane
+function oldest_request(b: Bank; var slot: 0..IROB_SLOTS-1; var l: Lane): boolean;
+begin
+  for t := 0 to IROB_SLOTS - 1 do
+    if t < irob_count then
+      for k: Lane do
+        if !isundefined(irob[t].slot[k].op) & bank_of(irob[t].slot[k].word) = b then
+          slot := t;
+          l := k;
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- One cycle of every bank. The drain and T3 run before T2, because the
+-- word that T2 forwards must include the result that T3 writes in the
+-- same cycle.
 rule "bank cycle"
-  exists w: Word do !isundefined(write_slot[w]) | bank_requested(w) end
+  flit_waiting()
+  | exists b: Bank do !bank_empty(b) | bank_requested(b) end
 ==>
 var
-  masked: array [Word] of boolean;
+  next_request: array [Bank] of BankRequest;
+  next_stage3: array [Bank] of Stage3;
+  next_buffer: array [Bank] of array [BufferIndex] of BufferEntry;
+  blocked: array [Bank] of boolean;
+  claimed: array [Bank] of boolean;
+  draining: boolean;
+  drain_index: BufferIndex;
   found: boolean;
+  held: boolean;
+  old_word: Value;
+  w: Word;
   gs: 0..IROB_SLOTS-1;
   gl: Lane;
   s: 0..IROB_SLOTS;
 begin
-  for w: Word do
-    masked[w] := !isundefined(write_slot[w]);
-    if masked[w] then
-      memory[w] := write_slot[w];
-      undefine write_slot[w];
-    end;
-  end;
+  undefine next_request;
+  undefine next_stage3;
+  next_buffer := buffer;
 
-  for w: Word do
-    if !masked[w] & bank_requested(w) then
-      found := false;
-      for t := 0 to IROB_SLOTS - 1 do
-        if t < irob_count then
-          for l: Lane do
-            if !found & !isundefined(irob[t].slot[l].op)
-               & irob[t].slot[l].word = w then
+  for b: Bank do
+
+    -- Drain the lowest valid entry in a cycle with no request
+    draining := false;
+    if isundefined(bank_request[b].access) then
+      for i: BufferIndex do
+        if !draining & !isundefined(buffer[b][i].row) then
+          draining := true;
+          drain_index := i;
+        end;
+      end;
+    end;
+    if draining then
+      alias e: buffer[b][drain_index] do
+        assert !e.stale "an entry survives a core reset";
+        memory[word_at(b, e.row)] := e.word;
+      end;
+      undefine next_buffer[b][drain_index];
+    end;
+
+    -- T3: the result goes into its entry, which stays valid if it drains now
+    if update_in_t3(b) then
+      alias u: stage3[b] do
+        if u.hit & !NO_FORWARD then
+          old_word := u.forward_word;
+        else
+          old_word := u.read_word;
+        end;
+        assert old_word = u.expect "update reads a stale word";
+        assert !isundefined(u.index) "write-back buffer overflows";
+        next_buffer[b][u.index].row := u.row;
+        next_buffer[b][u.index].word := (old_word + 1) % VALUES;
+        next_buffer[b][u.index].stale := false;
+      end;
+    end;
+
+    -- T2: the bank request register drives the SRAM
+    if !isundefined(bank_request[b].access) then
+      alias r: bank_request[b] do
+        w := word_at(b, r.row);
+        switch r.access
+        case ACCESS_READ:
+          assert memory[w] = r.expect "gather misses an earlier write";
+          delivery[r.entry].waiting[r.lane] := false;
+        case ACCESS_DRAIN:
+          assert memory[w] = r.expect "drain misses an earlier update";
+        case ACCESS_FILL:
+          assert !update_owns(b, r.row) "fill and update write one bank slot";
+          memory[w] := FILL_VALUE;
+
+        -- Compare the row with the valid entries and the update in T3
+        case ACCESS_ADD:
+          next_stage3[b].row := r.row;
+          next_stage3[b].expect := r.expect;
+          found := false;
+          for i: BufferIndex do
+            if !found & !isundefined(buffer[b][i].row) & buffer[b][i].row = r.row then
               found := true;
-              gs := t;
-              gl := l;
+              next_stage3[b].index := i;
+            end;
+          end;
+          if !found & !NO_T3_COMPARE & update_in_t3(b) & stage3[b].row = r.row then
+            found := true;
+            next_stage3[b].index := stage3[b].index;
+          end;
+          next_stage3[b].hit := found;
+
+          -- Copy the hit's word as it stands at the end of T2, which takes
+          -- in the result that T3 writes now
+          if found then
+            alias e: next_buffer[b][next_stage3[b].index] do
+              assert !e.stale "an entry survives a core reset";
+              next_stage3[b].forward_word := e.word;
+            end;
+          end;
+          if !found | NO_FORWARD then
+            next_stage3[b].read_word := memory[w];
+          end;
+          if !found then
+            for i: BufferIndex do
+              if !found & isundefined(buffer[b][i].row)
+                 & (!update_in_t3(b) | stage3[b].index != i) then
+                found := true;
+                next_stage3[b].index := i;
+              end;
             end;
           end;
         end;
       end;
+    end;
+  end;
 
-      alias request: irob[gs].slot[gl] do
-        switch request.op
-        case READ:
-          if !isundefined(request.expect) then
-            assert memory[w] = request.expect "gather misses an earlier write";
-          end;
-          delivery[irob[gs].entry].waiting[gl] := false;
-        case ADD:
-          write_slot[w] := (memory[w] + 1) % VALUES;
+  -- T1: a waiting flit holds the IROB off every bank and claims them all
+  -- once none holds access
+  for b: Bank do
+    claimed[b] := false;
+    blocked[b] := flit_waiting() & !FLIT_NO_BLOCK;
+  end;
+  if flit_waiting()
+     & forall b: Bank do
+         !hold_access(b) | (FILL_IGNORES_MASK & xfer = FILL_WRITE)
+       end then
+    for b: Bank do
+      claimed[b] := true;
+      w := word_at(b, xfer_row);
+      next_request[b].row := xfer_row;
+      if xfer = FILL_WRITE then
+        next_request[b].access := ACCESS_FILL;
+        rebase(w);
+      else
+        next_request[b].access := ACCESS_DRAIN;
+        next_request[b].expect := reference[w];
+      end;
+    end;
+    if xfer = DRAIN_READ & CHECK_LINK then
+      xfer := DRAIN_HEADER;
+      xfer_row := 0;
+    else
+      end_transfer();
+    end;
+  end;
+
+  -- Each bank looks at its oldest request and grants it or nothing
+  for b: Bank do
+    if !blocked[b] & oldest_request(b, gs, gl) then
+      alias r: irob[gs].slot[gl] do
+        if r.op = ADD then
+          held := hold_update(b);
+        else
+          held := hold_access(b);
         end;
-        undefine request;
+        if !held then
+          assert !claimed[b] "flit and IROB grant one bank";
+          next_request[b].row := row_of(r.word);
+          next_request[b].expect := r.expect;
+          if r.op = READ then
+            next_request[b].access := ACCESS_READ;
+            next_request[b].lane := gl;
+            next_request[b].entry := irob[gs].entry;
+          else
+            next_request[b].access := ACCESS_ADD;
+          end;
+          undefine r;
+        end;
       end;
     end;
   end;
@@ -561,7 +841,11 @@ begin
       s := s + 1;
     end;
   end;
-  settle_reference();
+
+  -- Registers take their next values
+  bank_request := next_request;
+  stage3 := next_stage3;
+  buffer := next_buffer;
 end;
 
 -- The oldest vector goes to the lane FIFOs once all its reads are back
@@ -584,7 +868,8 @@ begin
   undefine delivery[DELIVERY_DEPTH - 1];
   delivery_count := delivery_count - 1;
 
-  -- A vector without reads can be delivered before it reaches the IROB
+  -- A vector without reads can be delivered before it reaches the IROB.
+  -- A read in T2 waits for its entry, which is never the oldest.
   for q := 0 to QUEUE_DEPTH do
     if q < queue_count then
       if isundefined(queue[q].entry) then
@@ -603,6 +888,11 @@ begin
       else
         irob[s].entry := irob[s].entry - 1;
       end;
+    end;
+  end;
+  for b: Bank do
+    if !isundefined(bank_request[b].access) & bank_request[b].access = ACCESS_READ then
+      bank_request[b].entry := bank_request[b].entry - 1;
     end;
   end;
 end;
@@ -655,87 +945,35 @@ end;
 ------------------------------------------------------------------------
 -- Fill and drain engine
 
-rule "start fill"
-  CHECK_FILL & xfer = XFER_IDLE & !core_reset
-==>
-begin
-  if CHECK_LINK then
-    xfer := FILL_REQUEST;
-  else
-    xfer := FILL_WRITE;
-  end;
-end;
-
-rule "start drain"
-  xfer = XFER_IDLE & !core_reset
-==>
-begin
-  xfer := DRAIN_PENDING;
-end;
-
--- A fill flit claims every bank and waits for free write slots
-rule "fill flit written"
-  xfer = FILL_WRITE
-  & (FILL_IGNORES_MASK | forall w: Word do isundefined(write_slot[w]) end)
-==>
-begin
-  for w: Word do
-    assert isundefined(write_slot[w]) "fill and update write one bank slot";
-    memory[w] := FILL_VALUE;
-
-    -- Order against pending indirect requests is free
-    if word_busy(w) then
-      known[w] := false;
-      for s := 0 to IROB_SLOTS - 1 do
-        if s < irob_count then
-          for l: Lane do
-            if !isundefined(irob[s].slot[l].op) & irob[s].slot[l].op = READ
-               & irob[s].slot[l].word = w then
-              undefine irob[s].slot[l].expect;
-            end;
-          end;
-        end;
-      end;
-      for q := 0 to QUEUE_DEPTH do
-        if q < queue_count then
-          for l: Lane do
-            if !isundefined(queue[q].slot[l].op) & queue[q].slot[l].op = READ
-               & queue[q].slot[l].word = w then
-              undefine queue[q].slot[l].expect;
-            end;
-          end;
-        end;
-      end;
+ruleset r: Row do
+  rule "start fill"
+    CHECK_FILL & xfer = XFER_IDLE & !core_reset
+  ==>
+  begin
+    xfer_row := r;
+    if CHECK_LINK then
+      xfer := FILL_REQUEST;
     else
-      reference[w] := FILL_VALUE;
-      known[w] := true;
+      xfer := FILL_WRITE;
     end;
   end;
-  end_transfer();
+
+  rule "start drain"
+    xfer = XFER_IDLE & !core_reset
+  ==>
+  begin
+    xfer_row := r;
+    xfer := DRAIN_PENDING;
+  end;
 end;
 
+-- The drain flit then waits in the banks like a fill flit
 rule "drain finds the indirect path empty"
   xfer = DRAIN_PENDING
   & (DRAIN_EARLY | (!stream_running & path_empty()))
 ==>
 begin
   xfer := DRAIN_READ;
-end;
-
-rule "drain flit read"
-  xfer = DRAIN_READ & forall w: Word do isundefined(write_slot[w]) end
-==>
-begin
-  for w: Word do
-    if known[w] then
-      assert memory[w] = reference[w] "drain misses an earlier update";
-    end;
-  end;
-  if CHECK_LINK then
-    xfer := DRAIN_HEADER;
-  else
-    end_transfer();
-  end;
 end;
 
 ------------------------------------------------------------------------
@@ -1061,7 +1299,14 @@ invariant "response credits are conserved"
     = RESPONSE_CREDITS;
 
 invariant "idle banks match the reference"
-  !path_empty() | forall w: Word do !known[w] | memory[w] = reference[w] end;
+  !path_empty() | forall w: Word do memory[w] = reference[w] end;
+
+-- The drain order is free only because no two entries hold one row
+invariant "buffer entries hold different rows"
+  forall b: Bank do forall i: BufferIndex do forall j: BufferIndex do
+    i = j | isundefined(buffer[b][i].row) | isundefined(buffer[b][j].row)
+    | buffer[b][i].row != buffer[b][j].row
+  end end end;
 
 liveness "lane 0 can step"
   !CHECK_JOIN | (lane[0].a_count > 0 & lane[0].b_count > 0);
