@@ -73,6 +73,7 @@ r24     6        place  -42.3       n/a       n/a        n/a    n/a       not ro
 r24     6        cts    -62.2       n/a       n/a        -2.6   n/a       not routed  n/a
 r24     6        grt    -88.7       n/a       n/a        -36.1  0         not routed  n/a
 r24     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
+r25     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
 r26     6        synth  n/a         n/a       n/a        n/a    n/a       not routed  28,463 (4)
 r26     6        synth  n/a         n/a       n/a        n/a    n/a       not routed  25,905 (4)
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
@@ -88,7 +89,8 @@ r23's routed figures are from extracted parasitics, before any ECO: r12's hold
 at FF with 236 failing endpoints, r23's with 1,377. (3) the worst slack when the
 stage's repair was stopped. (4) synthesis area with the macros, against
 27,564 um2 for the flow's synthesis of the same RTL: r26's first row with the
-ABC area script, its second flat.
+ABC area script, its second flat. r25 resumed r23's first-pass database and
+ran an incremental pass only (see its record).
 
 Records of the runs that decided something:
 

@@ -66,6 +66,47 @@ and started again with the pin's net unrouted from the start, and with the
 first repair pass estimated at twice the incremental pass rather than three
 times, which would have left no room for it before the deadline.
 
+The third start (commit dff0c0c, ``make route DRT_STEP_HOURS=4.62``, deadline
+11:05) removed both pins' nets as it loaded the snapshot and passed them. Its
+incremental pass counted 24,144 violations at 30% and 34,798 at 60% (the
+first pass had 13,840 and 26,021 there), and then stopped on three more D
+pins of scan flip-flops in the banks' write-back entries, all in one batch:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_spad/gen_bank\[3\].u_bank/gen_entry\[3\].stored_row\[1\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_spad/gen_bank\[12\].u_bank/gen_entry\[4\].stored_word\[11\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_spad/gen_bank\[7\].u_bank/gen_entry\[2\].stored_word\[9\]$_DFF_P_/D does not have access point
+   Detailed route: attempt 1 stopped on u_spad/gen_bank\[3\].u_bank/gen_entry\[3\].stored_row\[1\]$_DFF_P_/D; net24330 is routed again
+
+The retry removed the three nets and started the incremental pass again in
+the same process at 07:55. The markers of the stopped attempt stay in the
+router, so that attempt's counts (34,798 at 10%, 58,926 at 30%) include
+them twice and are not a measure of the route. At about 85 minutes a pass,
+the incremental pass ends after the time at which the first repair pass
+could still end before the deadline, so this session ends with a snapshot
+of the incremental pass and five pins in ``no_access_pins.txt``, and no
+repair pass.
+
+What was found
+--------------
+
+- A resumed route costs one incremental pass of about 85 minutes at 12
+  threads, with 46 GB resident and up to 49 GB in swap, before any repair:
+  as much as a first pass from global route (69 minutes).
+- DRT-1231 stopped the incremental pass on five flip-flop D pins, found in
+  three tries of 17 to 60 minutes each, and freeing a stopped pass took about
+  10 minutes. The flow now lists the pins and routes their nets again, so
+  the next resume meets only new ones.
+- Resuming therefore saves little over a route from global route: a session
+  of about seven hours of machine time holds the incremental pass and one or
+  two repair passes. It does not bring the route to convergence within a
+  session, and the 6-hour budget of a whole ``make signoff`` is not met.
+- The cause stays the placed density: 139,355 cells on the frozen outline
+  (65.7% placed). Flat synthesis would take 8.7% of the standard-cell area
+  off (r26), less than the 10 points between r12's 56%, whose first pass also
+  did not converge, and r20's 65.7%.
+
 r26: synthesis variants
 -----------------------
 

@@ -97,7 +97,7 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Setup slack, SS | 0 ps | -41.7 ps placed, -1.3 ps after the tree, +3.8 ps at global route | r20, r23 |
 | Hold slack, FF | 0 ps | -2.6 ps after the tree, -37.5 ps at global route, which repairs setup only (the ECO repairs hold) | r20, r23 |
 | Global route overflow | none | 0 | r20, r23 |
-| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); not converged | r23, r21 |
+| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); not converged | r23, r21, r25 |
 | Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains; all 56 shift on the final netlist | r23, `make check-floorplan`, `scripts/scan_shift_sim.py` |
 | Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
 | Bus plan | stations in regions, stages, budgets | 52 of 52 items pass on the routed database | r23 routed, `scripts/check_bus_plan.py` |
