@@ -33,6 +33,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+# Remove the buffers that synthesis inserts, at floorplan (12,803 of them on
+# the current RTL); repair_design at placement buffers again where fanout and
+# slew need it. In r30 the placed design area fell from r23's 30,026 to
+# 29,001 um2 (the floorplan check reads 65.7% for both), setup at SS went
+# from -1.3 to +7.7 ps after the tree and from +3.8 to +8.7 ps at global
+# route, and hold at FF from -37.5 to -29.0 ps, with no overflow.
+export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 export TILE_UTILIZATION = 52
