@@ -76,6 +76,18 @@ r24     6        route  n/a         n/a       n/a        n/a    n/a       stoppe
 r25     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
 r26     6        synth  n/a         n/a       n/a        n/a    n/a       not routed  28,463 (4)
 r26     6        synth  n/a         n/a       n/a        n/a    n/a       not routed  25,905 (4)
+r27     6        fplan  -93.9 (3)   n/a       3,842      n/a    n/a       not routed  n/a
+r28     6        place  -69.0       n/a       n/a        n/a    n/a       not routed  28,737, n/a
+r28     6        cts    -31.6       n/a       n/a        -0.4   n/a       not routed  n/a
+r28     6        grt    n/a         n/a       n/a        n/a    6         not routed  n/a
+r29     6        place  -68.3       n/a       n/a        n/a    n/a       not routed  27,834, 63.4%
+r29     6        cts    -28.6       n/a       n/a        -4.5   n/a       not routed  n/a
+r29     6        grt    -19.9       -0.055    5          -24.7  0         not routed  n/a
+r29     6        route  n/a         n/a       n/a        n/a    n/a       58,397 (1)  n/a
+r29     6        route  n/a         n/a       n/a        n/a    n/a       18,190 (5)  n/a
+r30     6        place  -33.6       n/a       n/a        n/a    n/a       not routed  29,001, 65.7%
+r30     6        cts    +7.7        n/a       n/a        -0.3   n/a       not routed  n/a
+r30     6        grt    +8.7        0.000     0          -29.0  0         not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -90,7 +102,10 @@ at FF with 236 failing endpoints, r23's with 1,377. (3) the worst slack when the
 stage's repair was stopped. (4) synthesis area with the macros, against
 27,564 um2 for the flow's synthesis of the same RTL: r26's first row with the
 ABC area script, its second flat. r25 resumed r23's first-pass database and
-ran an incremental pass only (see its record).
+ran an incremental pass only (see its record). r27 to r30 cut the netlist by synthesis
+settings (flat, modules under 10,000 cells flattened, synthesis buffers
+removed); r27 was stopped in the floorplan stage's repair. (5) after the
+first repair pass, where r29's route stopped at its deadline.
 
 Records of the runs that decided something:
 
@@ -110,6 +125,7 @@ Records of the runs that decided something:
 - :doc:`r21_stepwise_route` (r21 and r22)
 - :doc:`r23_first_pass_handoff` (r23 and r24)
 - :doc:`r25_resumed_route` (r25 and r26)
+- :doc:`r27_netlist_cuts` (r27 to r31)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r12, which

@@ -26,7 +26,9 @@ Release 1.0. The tile is not signed off: the last whole sign-off run (r23)
 gives SIGNOFF OPEN, with routing, DRC, LVS, slack, clocks and electrical open
 on a detailed route that stops after its first pass, and the route has not
 converged within a session. The figures below come from commit c866b37 (RTL
-and flow, r23) unless a row names another run.
+and flow, r23) unless a row names another run. Rows that name r30 come from
+the current flow, which removes the synthesis buffers at floorplan
+(`runs/r27_netlist_cuts.rst`); r23's routed figures were made without that.
 
 The RTL changed after freeze for the locked goals on indirect writes and
 updates: each lane context stages two rows per stream, and each bank has a
@@ -94,10 +96,10 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Synthesized cells | at most 150,000 (sign-off `size`) | 139,355 | r20, r23, `make synth` |
 | Outline and utilization | 3:2, fixed at freeze | 264.06 x 176.04 um, 65.7% placed, 70.2% routed (the check allows 66%) | r23, `make check-floorplan`, `scripts/check_floorplan.py --routed` |
 | Slew at SS | at most 320 ps | 23 pins over, worst 403.9 ps on a scan enable buffer | r23 routed, sign-off `electrical` |
-| Setup slack, SS | 0 ps | -41.7 ps placed, -1.3 ps after the tree, +3.8 ps at global route | r20, r23 |
-| Hold slack, FF | 0 ps | -2.6 ps after the tree, -37.5 ps at global route, which repairs setup only (the ECO repairs hold) | r20, r23 |
-| Global route overflow | none | 0 | r20, r23 |
-| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); not converged | r23, r21, r25 |
+| Setup slack, SS | 0 ps | -33.6 ps placed, +7.7 ps after the tree, +8.7 ps at global route | r30 (synthesis buffers removed at floorplan) |
+| Hold slack, FF | 0 ps | -0.3 ps after the tree, -29.0 ps at global route, which repairs setup only (the ECO repairs hold) | r30 |
+| Global route overflow | none | 0 | r20, r23, r30 |
+| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); with 3.5% less area (modules under 10,000 cells flattened, r29) 58,397 after the first pass and 18,190 after the first repair pass (2 h 22 min); not converged | r23, r21, r25, r29 |
 | Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains; all 56 shift on the final netlist | r23, `make check-floorplan`, `scripts/scan_shift_sim.py` |
 | Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
 | Bus plan | stations in regions, stages, budgets | 52 of 52 items pass on the routed database | r23 routed, `scripts/check_bus_plan.py` |
