@@ -88,6 +88,7 @@ r29     6        route  n/a         n/a       n/a        n/a    n/a       18,190
 r30     6        place  -33.6       n/a       n/a        n/a    n/a       not routed  29,001, 65.7%
 r30     6        cts    +7.7        n/a       n/a        -0.3   n/a       not routed  n/a
 r30     6        grt    +8.7        0.000     0          -29.0  0         not routed  n/a
+r31     6        route  n/a         n/a       n/a        n/a    n/a       63,067 (1)  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -105,7 +106,8 @@ ABC area script, its second flat. r25 resumed r23's first-pass database and
 ran an incremental pass only (see its record). r27 to r30 cut the netlist by synthesis
 settings (flat, modules under 10,000 cells flattened, synthesis buffers
 removed); r27 was stopped in the floorplan stage's repair. (5) after the
-first repair pass, where r29's route stopped at its deadline.
+first repair pass, where r29's route stopped at its deadline. r31 routed
+r30's netlist to the end of its first pass.
 
 Records of the runs that decided something:
 

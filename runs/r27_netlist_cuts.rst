@@ -22,8 +22,8 @@ Settings
   repair_design at placement.
 - r30: the flow's hierarchical synthesis with ``REMOVE_ABC_BUFFERS=1``
   (12,803 buffers removed).
-- r31: r30 routed (commit of this record, where ``REMOVE_ABC_BUFFERS = 1``
-  is in ``flow/config.mk``).
+- r31: r30 routed, at commit c502cea, where ``REMOVE_ABC_BUFFERS = 1``
+  is in ``flow/config.mk``.
 
 A flattened module joins its cells' names to its parent's with a dot
 (``u_spad/gen_bank[3].u_bank.data[0]``), and synthesis names every other
@@ -116,6 +116,16 @@ Diagnosis
 r31
 ---
 
-``make route DRT_STEP_HOURS=2.2`` started on r30's global route at the
-end of the session, to give the first-pass figure of the adopted netlist
-and a snapshot; its figures are not part of this record.
+``make route DRT_STEP_HOURS=2.2`` on r30's global route, at commit
+c502cea (12 threads):
+
+.. code-block:: text
+
+   Completing 30% with 14182 violations.   (r20: 13840)
+   Completing 60% with 26110 violations.   (r20: 26021)
+   Detailed route: stock pass 1, workers of 7 gcells, offset 0, ripup 1: 63067 violations, 4324 s
+   Detailed route: stopped before stock pass 4, which would end after the deadline (about 12972 s, 3413 s left)
+
+Removing the synthesis buffers leaves the first pass where r20's was
+(63,067 against 64,831), as the unchanged placed utilization leads one to
+expect. The route stopped at its deadline with a snapshot of the first pass.
