@@ -104,11 +104,20 @@ cts: place
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),do-5_1_grt DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS),5_1_grt.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS))
 
+# The router runs with jemalloc in place of the C library's allocator. Each
+# checkerboard batch of workers holds its results until the batch ends; with
+# the C library's allocator the freed memory stayed with the process (37 GB
+# resident and 33 GB in swap between batches in r31), while jemalloc returns
+# it, so each batch starts again from about 8 GB (r32: 8.5 GB after the first
+# batch, 27.4 GB at 10% and 43.3 GB at 20% of the first pass, as in r31).
+ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route: grt swap
+	@test -f $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	@mkdir -p $(SNAPSHOTS)
 	@cmp -s $(STAMPS)/grt $(SNAPSHOTS)/grt || { rm -rf $(SNAPSHOTS); mkdir -p $(SNAPSHOTS); cp $(STAMPS)/grt $(SNAPSHOTS)/grt; \
 		echo "route: no snapshots of this global route"; }
-	$(call run_stage,route,$(ROUTE_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS) $(DRT_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS) $(DRT_SETTINGS))
+	$(call run_stage,route,$(ROUTE_INPUTS),run LD_PRELOAD=$(ROUTE_MALLOC) RUN_SCRIPT=$(ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(ROUTE_SETTINGS) $(DRT_SETTINGS),5_route.odb,$(HOLD_DONT_USE) $(ROUTE_SETTINGS) $(DRT_SETTINGS))
 
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(HOLD_DONT_USE)' $(LATE_PAD_SETTINGS) $(DRT_SETTINGS),5_4_eco.odb,$(HOLD_DONT_USE) $(LATE_PAD_SETTINGS) $(DRT_SETTINGS))

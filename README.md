@@ -119,8 +119,10 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 The project needs the tools that this machine provides: Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
 platform, Verilator, Icarus Verilog, rumur (Debian package `rumur`) and
-SymbiYosys with Yices (both for `make model` only), KLayout's Python module (`$PYTHON_EXE`) and the sign-off
-command `signoff`, which judges every result.
+SymbiYosys with Yices (both for `make model` only), KLayout's Python module (`$PYTHON_EXE`), the
+jemalloc allocator (Debian package `libjemalloc2`, which detailed route
+loads in place of the C library's allocator) and the sign-off command
+`signoff`, which judges every result.
 
 ## Use
 
