@@ -89,6 +89,9 @@ r30     6        place  -33.6       n/a       n/a        n/a    n/a       not ro
 r30     6        cts    +7.7        n/a       n/a        -0.3   n/a       not routed  n/a
 r30     6        grt    +8.7        0.000     0          -29.0  0         not routed  n/a
 r31     6        route  n/a         n/a       n/a        n/a    n/a       63,067 (1)  n/a
+r32     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
+r33     6        route  n/a         n/a       n/a        n/a    n/a       63,067 (1)  n/a
+r34     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -108,6 +111,10 @@ settings (flat, modules under 10,000 cells flattened, synthesis buffers
 removed); r27 was stopped in the floorplan stage's repair. (5) after the
 first repair pass, where r29's route stopped at its deadline. r31 routed
 r30's netlist to the end of its first pass.
+r32 to r34 routed r30's global route again: r32 with the jemalloc
+allocator, stopped at 30% of the first pass; r33 with the flow of commit
+228de71 (jemalloc), stopped after the first pass; r34 with single-cut
+supply via stacks, stopped at 60% of the first pass.
 
 Records of the runs that decided something:
 
@@ -128,6 +135,7 @@ Records of the runs that decided something:
 - :doc:`r23_first_pass_handoff` (r23 and r24)
 - :doc:`r25_resumed_route` (r25 and r26)
 - :doc:`r27_netlist_cuts` (r27 to r31)
+- :doc:`r32_route_allocator` (r32 to r35)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r12, which
