@@ -92,6 +92,8 @@ r31     6        route  n/a         n/a       n/a        n/a    n/a       63,067
 r32     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
 r33     6        route  n/a         n/a       n/a        n/a    n/a       63,067 (1)  n/a
 r34     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
+r35     6        route  n/a         n/a       n/a        n/a    n/a       63,067 (1)  n/a
+r35     6        route  n/a         n/a       n/a        n/a    n/a       20,744 (5)  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -114,7 +116,8 @@ r30's netlist to the end of its first pass.
 r32 to r34 routed r30's global route again: r32 with the jemalloc
 allocator, stopped at 30% of the first pass; r33 with the flow of commit
 228de71 (jemalloc), stopped after the first pass; r34 with single-cut
-supply via stacks, stopped at 60% of the first pass.
+supply via stacks, stopped at 60% of the first pass. r35 ran the flow of
+commit 228de71 until its deadline, after the first repair pass.
 
 Records of the runs that decided something:
 

@@ -100,15 +100,41 @@ between two) was built but not routed.
 r35: a route to the session's end
 ---------------------------------
 
-r35 runs the flow of commit 228de71 from r30's global route with a deadline
+r35 ran the flow of commit 228de71 from r30's global route with a deadline
 of 5.3 hours (``make route DRT_STEP_HOURS=5.3``), so that it writes a
 snapshot after the repair passes that fit, for the next session to resume
-from.
+from. Its first pass repeated r33 (63,067 violations in 64 min 06 s). The
+first repair pass (stock pass 4):
+
+.. code-block:: text
+
+   Completing 20% with 63067 violations.   elapsed time = 00:28:17
+   Completing 40% with 46919 violations.   elapsed time = 00:57:00
+   Completing 60% with 34560 violations.   elapsed time = 01:25:49
+   Completing 80% with 26085 violations.   elapsed time = 01:52:06
+   [INFO DRT-0199]   Number of violations = 20744.
+   [INFO DRT-0267] cpu time = 26:16:29, elapsed time = 02:22:12, memory = 4298.09 (MB), peak = 47046.86 (MB)
+   Viol/Layer          M2     M3     M4     M5
+   eolKeepOut        2902    899   1619    503
+   Short             2324    979   1189    762
+   Metal Spacing      517   1404   1337    638
+   Recheck            771    810    200     35
+   Detailed route: stopped before stock pass 5, which would end after the deadline (about 5973 s, 6511 s left)
+   [ERROR FLW-0973] Detailed route stopped at the deadline after stock pass 4 with 20744 violations; its snapshot is written, and the next run resumes from it
+
+The repair pass took 2 h 22 min against r21's 2 h 36 min (r20's netlist,
+the same 65.7% placed) on the C
+library's allocator and left 20,744 violations (r21: 20,340), so the
+allocator hardly changes the repair passes, which are CPU-bound too. The
+snapshot ``drt_snapshots/run00_0/drt_pass04.odb`` of this global route
+stays in the build folder; resuming it costs one incremental pass (r25)
+before the second repair pass.
 
 What is open
 ------------
 
-- The allocator shortens the first pass by 12%; the memory peak and the
-  pass's 63,067 violations are unchanged, and the route still does not
-  converge within a session.
+- The allocator shortens the first pass by 12% and the first repair pass
+  by about 9%; the memory peak and the violations are unchanged, and the
+  route still does not converge within a session: 4 h 30 min of route
+  leave 20,744 violations.
 - The supply via stacks explain under 2% of the first pass's violations.
