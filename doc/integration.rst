@@ -225,7 +225,8 @@ Scan
 ----
 
 The tile has 56 scan chains of mux-D scan flops (``TILE_SCAN_CHAINS`` in
-``flow/config.mk``), stitched by location. Chain 0 holds the ring domain and
+``flow/config.mk``), stitched by location at placement and again by clock
+leaf after the tree (``flow/scan_restitch.tcl``). Chain 0 holds the ring domain and
 chains 1 to 55 the core domain, so no chain crosses a clock and no lockup latch
 is needed. Every chain holds at most 500 flops. In r23's final netlist chain 0
 holds 98 flops, 41 core chains hold 492 and 14 hold 493 (27,172 scan flops in

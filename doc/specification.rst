@@ -385,9 +385,16 @@ so the tail entry never holds a vector. Before this, the enable of
 and it was the worst setup endpoint of r04 and r05 (-39.4 ps at global route
 in r05).
 
-Full scan uses 56 chains of at most 500 flops, stitched by location, chain 0 in
-the ring domain and chains 1 to 55 in the core domain, so no lockup latch is
-needed. The plan had 32 chains for an estimate of about 16,000 flops. The
+Full scan uses 56 chains of at most 500 flops, chain 0 in the ring domain
+and chains 1 to 55 in the core domain, so no lockup latch is needed.
+Placement stitches them along a serpentine of 5 um bands. Once the tree is
+built, ``flow/scan_restitch.tcl`` stitches each domain again in the same
+order, but with the flops of one leaf clock net next to each other, and cuts
+it into the same number of chains. A link inside one leaf has about 25 ps of
+hold slack at FF before margin, and a link between leaves also carries their
+skew: on r30's tree four in five links crossed a leaf and took 10,632 hold
+buffers, and after the second stitch 2,312 links cross one and the tree stage
+inserts 2,962 (r37, see ``runs/r37_scan_restitch.rst``). The plan had 32 chains for an estimate of about 16,000 flops. The
 chain count follows the limit of 500 flops a chain. The frozen RTL had about
 20,000 flops (r02) on 48 chains. The write-back buffers and the second
 staging rows bring the core domain to about 25,500, which filled the longest

@@ -24,7 +24,7 @@ CTS_SETTINGS = \
 	$(LATE_PAD_SETTINGS) \
 	PRE_CTS_TCL=$(ROOT)/flow/cts_prepare.tcl \
 	POST_CTS_TCL=$(ROOT)/flow/cts_repair.tcl
-CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl constraints/spt_tile_func.sdc
+CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/port_buffers.tcl constraints/spt_tile_func.sdc
 
 # Routing
 # Design repair after global route keeps 20% below the slew limit, since r05's

@@ -180,6 +180,9 @@ foreach entry $::tile_sram_clocks {
   incr index
 }
 
+# Stitch the scan chains again by clock leaf
+source [file join $::env(TILE_FLOW) scan_restitch.tcl]
+
 # Time with the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
