@@ -12,10 +12,12 @@
 # This script keeps each chain's domain and the chains' lengths. It lists the
 # flops of each domain in the order of the placement's chains, groups them by
 # the net on their clock pin, orders the groups by the median position of
-# their flops in that list and the flops of a group by their own position,
-# and cuts the list into the same number of chains again. Only the links
-# between groups then cross a leaf. Placement buffers left without a load
-# are removed.
+# their flops in that list, walks each group from flop to nearest flop
+# starting next to the previous group's last one, and cuts the list into the
+# same number of chains again. Only the links between groups then cross a
+# leaf. On r30's tree the links' length rose from 54.5 to 80.8 mm in all;
+# ordering each group by its position in the list instead gave 108.7 mm.
+# Placement buffers left without a load are removed.
 
 set block [ord::get_db_block]
 
@@ -166,10 +168,29 @@ proc restitch_order {flops parts} {
     set places [lsort -integer [lmap inst $members {dict get $position [$inst getName]}]]
     lappend keyed [list [lindex $places [expr {[llength $places] / 2}]] $members]
   }
+  # Within a group, walk to the nearest flop not yet taken, starting from the
+  # one nearest the previous group's last flop
   set ordered {}
+  set last ""
   foreach entry [lsort -integer -index 0 $keyed] {
-    foreach inst [lindex $entry 1] {
-      lappend ordered $inst
+    set rest [lindex $entry 1]
+    while {[llength $rest]} {
+      set best 0
+      if {$last ne ""} {
+        lassign [$last getLocation] x0 y0
+        set best_distance -1
+        for {set i 0} {$i < [llength $rest]} {incr i} {
+          lassign [[lindex $rest $i] getLocation] x y
+          set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+      }
+      set last [lindex $rest $best]
+      lappend ordered $last
+      set rest [lreplace $rest $best $best]
     }
   }
   set result {}
