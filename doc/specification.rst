@@ -393,8 +393,10 @@ order, but with the flops of one leaf clock net next to each other, and cuts
 it into the same number of chains. A link inside one leaf has about 25 ps of
 hold slack at FF before margin, and a link between leaves also carries their
 skew: on r30's tree four in five links crossed a leaf and took 10,632 hold
-buffers, and after the second stitch 2,312 links cross one and the tree stage
-inserts 2,962 (r37, see ``runs/r37_scan_restitch.rst``). The plan had 32 chains for an estimate of about 16,000 flops. The
+buffers. After the second stitch 2,312 links cross one and the tree stage
+inserts 3,212, and the scan links are 80.9 mm long in all against 54.5 mm
+(r38, see ``runs/r36_scan_restitch.rst``). The shift simulation passes all
+56 chains of r38's global-routed netlist. The plan had 32 chains for an estimate of about 16,000 flops. The
 chain count follows the limit of 500 flops a chain. The frozen RTL had about
 20,000 flops (r02) on 48 chains. The write-back buffers and the second
 staging rows bring the core domain to about 25,500, which filled the longest

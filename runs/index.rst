@@ -94,6 +94,12 @@ r33     6        route  n/a         n/a       n/a        n/a    n/a       63,067
 r34     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
 r35     6        route  n/a         n/a       n/a        n/a    n/a       63,067 (1)  n/a
 r35     6        route  n/a         n/a       n/a        n/a    n/a       20,744 (5)  n/a
+r36     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
+r37     6        cts    +12.4       n/a       n/a        +2.1   n/a       not routed  n/a
+r37     6        grt    +6.8        n/a       n/a        -23.4  0         not routed  22,746 (6)
+r37     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
+r38     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
+r38     6        grt    +11.3       n/a       n/a        -22.7  0         not routed  22,769 (6)
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -118,6 +124,12 @@ allocator, stopped at 30% of the first pass; r33 with the flow of commit
 228de71 (jemalloc), stopped after the first pass; r34 with single-cut
 supply via stacks, stopped at 60% of the first pass. r35 ran the flow of
 commit 228de71 until its deadline, after the first repair pass.
+r36 resumed r35's snapshot and was stopped in its incremental pass after
+five DRT-1231 restarts. r37 and r38 stitch the scan chains again by clock
+leaf after the tree, from r30's placement: r37 (commit 8026b3d, 3 threads)
+was routed to 60% of its first pass (27,132 violations against r30's
+26,110), and r38 is the flow of commit f41bd51. (6) cell area over row area
+at global route, by the record's own count, against 23,525 um2 for r30.
 
 Records of the runs that decided something:
 
@@ -139,6 +151,7 @@ Records of the runs that decided something:
 - :doc:`r25_resumed_route` (r25 and r26)
 - :doc:`r27_netlist_cuts` (r27 to r31)
 - :doc:`r32_route_allocator` (r32 to r35)
+- :doc:`r36_scan_restitch` (r36 to r38)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r12, which
