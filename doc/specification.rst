@@ -607,6 +607,15 @@ drives one pin and the deepest SE pin is 5 buffers down. The design repair in
 ``flow/cts_repair.tcl``, which lifts the case analysis after the clock tree,
 then meets a buffered net. Its result on this tree has not been measured yet.
 
+The root sits at the middle of its loads, so the port drives a long net to
+it: 151 um on r38, where the root's input read 310.5 ps of slew at SS at
+global route against the library's 320 ps, and r23's first-pass route gave
+403.9 ps there. The timing ECO on the routed database therefore puts a
+``BUFx12f`` beside every input port (other than a clock) whose loads see
+more than 80% of their slew limit (``flow/port_repeaters.tcl``). On r38's
+global route, as a trial outside the flow, that took the root's input to
+117.1 ps and the worst slew at SS to 255.8 ps.
+
 Power and Vt
 ------------
 

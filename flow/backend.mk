@@ -84,7 +84,7 @@ SNAPSHOTS := $(RESULTS)/drt_snapshots
 # as 5_route.odb too, which the final stage reads. A route run with unchanged
 # inputs keeps its stamp but restores 5_route.odb, so the ECO result is copied
 # back whenever the two differ.
-ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/eco.tcl flow/port_buffers.tcl constraints/spt_tile_func.sdc
+ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/eco.tcl flow/port_buffers.tcl flow/port_repeaters.tcl constraints/spt_tile_func.sdc
 
 # Final
 # The platform has no metal fill rules, so the project gives its own: one wire

@@ -157,11 +157,13 @@ constrain
 set before_slack [report_slack $corners "Before the ECO" $report]
 
 source [file join $::env(TILE_FLOW) port_buffers.tcl]
+source [file join $::env(TILE_FLOW) port_repeaters.tcl]
 set unbuffered [tile_buffer_ports 0]
-set line "Before the ECO: $unbuffered ports without a buffer"
+set unrepeated [tile_port_repeaters 0]
+set line "Before the ECO: $unbuffered ports without a buffer, $unrepeated long input port nets"
 puts $line
 puts $report $line
-set failing [expr {$unbuffered > 0}]
+set failing [expr {$unbuffered > 0 || $unrepeated > 0}]
 dict for {corner slack} $before_slack {
   lassign $slack setup hold
   if {$setup < 0 || $hold < 0} {
@@ -170,7 +172,8 @@ dict for {corner slack} $before_slack {
 }
 
 if {!$failing} {
-  set line "ECO: no setup or hold violation and no unbuffered port, database written unchanged"
+  set line "ECO: no setup or hold violation, no unbuffered port and no long input port net,\
+    database written unchanged"
   puts $line
   puts $report $line
   report_slack $corners "After the ECO" $report
@@ -194,6 +197,7 @@ if {!$failing} {
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing_helper -hold
   puts "ECO: [tile_buffer_ports] ports buffered"
+  puts "ECO: [tile_port_repeaters] long input port nets repeated"
   set after [snapshot $block]
 
   # Sort the changed cells and collect their nets
