@@ -100,6 +100,7 @@ r37     6        grt    +6.8        n/a       n/a        -23.4  0         not ro
 r37     6        route  n/a         n/a       n/a        n/a    n/a       stopped     n/a
 r38     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r38     6        grt    +11.3       n/a       n/a        -22.7  0         not routed  22,769 (6)
+r38     6        route  n/a         n/a       n/a        n/a    n/a       64,305 (1)  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -128,7 +129,8 @@ r36 resumed r35's snapshot and was stopped in its incremental pass after
 five DRT-1231 restarts. r37 and r38 stitch the scan chains again by clock
 leaf after the tree, from r30's placement: r37 (commit 8026b3d, 3 threads)
 was routed to 60% of its first pass (27,132 violations against r30's
-26,110), and r38 is the flow of commit f41bd51. (6) cell area over row area
+26,110), and r38 is the flow of commit f41bd51, whose route ended with its
+machine during the first repair pass. (6) cell area over row area
 at global route, by the record's own count, against 23,525 um2 for r30.
 
 Records of the runs that decided something:

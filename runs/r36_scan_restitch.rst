@@ -147,6 +147,24 @@ traced, longest 493, 27,172 flops stitched, none ending on a synchronizer's
 first stage) and reads 68.5% utilization against the 66% limit at placement,
 and ``scripts/scan_shift_sim.py`` passes all 56 chains (150 s).
 
+r38's detailed route
+--------------------
+
+``make route DRT_STEP_HOURS=6.0`` (12 threads, jemalloc) routed r38's global
+route. The first pass ended as r33's did:
+
+.. code-block:: text
+
+   r38: Completing 30% with 13874 violations.
+   r38: Completing 60% with 26496 violations.
+   r38: first pass, 64,305 violations in 3,383 s
+   r33: first pass, 63,067 violations in 3,815 s (the same allocator)
+
+The machine was shut down during the first repair pass, which had not
+written its snapshot, so r38 has no figure after the first pass and no
+database survived. Against r33, the first pass left 2.0% more violations in
+11% less time.
+
 What r36 to r38 decided
 -----------------------
 
@@ -156,6 +174,7 @@ What r36 to r38 decided
   area and about 7% of the cells. Stitching by clock leaf after the tree
   removes seven in ten of them and improves setup and hold at global
   route, so the flow keeps it (commit f41bd51).
-- It does not make the route cheaper by itself: the router's cost follows
+- It does not make the route cheaper by itself (r38's first pass left
+  64,305 violations against r33's 63,067): the router's cost follows
   the wire and the pin density of the delivery buffer, the IROB and the scan
   flops, and the violations per region follow their signal pins.
