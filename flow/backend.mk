@@ -45,8 +45,10 @@ ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/detail_route.tcl
 # says, since the router repeats exactly only at a fixed count. In r07, 12
 # threads with the stock worker size held 47 GB a fifth of the way through the
 # first pass, all the machine has; the stepwise route below bounds the memory
-# by the batch instead of the thread count.
-ROUTE_CORES = 12
+# by the batch instead of the thread count. The route is the longest stage
+# by hours and runs alone, so from r39 on it takes 14 of the 15 cores (12
+# before), which leaves one for the session's own work.
+ROUTE_CORES = 14
 
 # Detailed route runs to its own convergence, and antenna repair after it is
 # on. The router keeps every worker of a batch (up to 1,024) until the batch
