@@ -125,6 +125,20 @@ Sign-off's clock check takes the same kind of mean in its own session
 slew of up to 76.75 ps at TT, with 28 of 27,343 pins over 60 ps. Both checks
 are open.
 
+After the tree, ``flow/cts_repair.tcl`` moves each ``clk_core`` port register
+that lies more than 20 ps from the mean arrival: an early one gets a
+``BUFx2`` on its clock pin, a late one moves to the net above its leaf
+buffer, and the tree is timed again for up to three rounds. The registers
+farthest from the mean after the tree are the ends of the scan chains, whose
+first and last flops sit on whatever leaves the chain order gives them: on
+r39's tree all eight earliest and eight latest port registers were chain
+ends, and one round with a 30 ps window left them up to 38.5 ps from the
+mean at SS (placement estimate). Three rounds with a 20 ps window leave
+20.0 ps at SS, 16.6 ps at TT and 16.8 ps at FF, with setup and hold after
+the tree unchanged (r41, ``runs/r39_rebuild.rst``), which leaves 25 ps of
+the 45.5 ps limit for the growth that routing brings (r12's clock nets added
+about 23 ps there).
+
 The mesh clock tree must match these rules:
 
 - Deliver ``clk_core`` to the pins of all 64 tiles at the same time. Every tile

@@ -223,31 +223,47 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   }
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-set port_window 30.0
+# Each round times the tree again and moves the registers that are still
+# outside the window: an early one gets one more buffer in series, a late one
+# moves one more level up while the net above is a buffer's. One BUFx2 on a
+# lone clock pin adds about 17 ps at SS, and after one round the scan chain
+# ends on early leaves of r39's tree still lay up to 37.7 ps early; a late
+# register on a gated branch stops at the gate's output.
+set port_window 20.0
+set port_rounds 3
 set delayed 0
 set raised 0
-foreach name [dict keys $port_clock_pins] {
-  set pin [get_pins $name]
-  if {[get_name [get_property $pin clocks]] ne "clk_core"} {
-    continue
-  }
-  set offset [expr {[get_property $pin arrival_max_rise] - $mean_arrival}]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$offset < -$port_window} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-      -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_$delayed
-    incr delayed
-  } elseif {$offset > $port_window} {
-    set leaf_buffer [driver_buffer [$iterm getNet]]
-    if {$leaf_buffer ne ""} {
-      $iterm disconnect
-      $iterm connect [[dict get [buffer_pins $leaf_buffer] input] getNet]
-      incr raised
+for {set round 0} {$round < $port_rounds} {incr round} {
+  set moved 0
+  foreach name [dict keys $port_clock_pins] {
+    set pin [get_pins $name]
+    if {[get_name [get_property $pin clocks]] ne "clk_core"} {
+      continue
+    }
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean_arrival}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$offset < -$port_window} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+        -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_$delayed
+      incr delayed
+      incr moved
+    } elseif {$offset > $port_window} {
+      set leaf_buffer [driver_buffer [$iterm getNet]]
+      if {$leaf_buffer ne ""} {
+        $iterm disconnect
+        $iterm connect [[dict get [buffer_pins $leaf_buffer] input] getNet]
+        incr raised
+        incr moved
+      }
     }
   }
+  estimate_parasitics -placement
+  puts [format "Port registers, round %d: %d moved" $round $moved]
+  if {!$moved} {
+    break
+  }
 }
-estimate_parasitics -placement
-puts [format "Port registers: mean arrival %.1f ps, %d delayed by a buffer, %d raised one level" \
+puts [format "Port registers: mean arrival %.1f ps, %d delay buffers, %d moves up one level" \
   $mean_arrival $delayed $raised]
 
 # Repair setup and hold in the functional mode

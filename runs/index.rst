@@ -101,6 +101,11 @@ r37     6        route  n/a         n/a       n/a        n/a    n/a       stoppe
 r38     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r38     6        grt    +11.3       n/a       n/a        -22.7  0         not routed  22,769 (6)
 r38     6        route  n/a         n/a       n/a        n/a    n/a       64,305 (1)  n/a
+r39     6        place  -33.6       n/a       n/a        n/a    n/a       not routed  21,314, 67.4% (7)
+r39     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
+r39     6        grt    +11.3       n/a       n/a        -22.7  0         not routed  n/a
+r40     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
+r41     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -132,6 +137,11 @@ was routed to 60% of its first pass (27,132 violations against r30's
 26,110), and r38 is the flow of commit f41bd51, whose route ended with its
 machine during the first repair pass. (6) cell area over row area
 at global route, by the record's own count, against 23,525 um2 for r30.
+r39 built commit 3dcebbe again from an empty build folder on a new
+machine and repeated r38's figures through global route; r40 and r41 ran the
+tree stage alone on r39's placement to bring the port registers nearer the
+mean clock arrival (r41's rounds are kept). (7) standard-cell area
+without the macros, by the record's own count, over the rows' area.
 
 Records of the runs that decided something:
 
@@ -154,6 +164,7 @@ Records of the runs that decided something:
 - :doc:`r27_netlist_cuts` (r27 to r31)
 - :doc:`r32_route_allocator` (r32 to r35)
 - :doc:`r36_scan_restitch` (r36 to r38)
+- :doc:`r39_rebuild` (r39 to r41)
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r12, which

@@ -1,0 +1,92 @@
+r39 to r41: a rebuild on a new machine, and the port registers after the tree
+=============================================================================
+
+The machine and its build folder were replaced after r38, so r39 builds the
+tile again from an empty build folder with the flow of commit 3dcebbe (the
+route at 14 threads from commit 544c74d). r40 and r41 are runs of the clock
+tree stage alone on r39's placement, which try to bring the port registers
+closer to the mean clock arrival.
+
+r39: the rebuild
+----------------
+
+``make grt NUM_CORES=12`` took the RTL from synthesis to global route in
+47 minutes (01:00 to 01:47 UTC): synthesis 4 minutes, floorplan and
+placement 15 minutes, the tree 10 min 10 s, global route 18 min 9 s (the
+stage logs' own times). Every figure through global
+route repeats r38's, as the flow is the same and runs at the same thread
+counts:
+
+===============================  ==============  ==============
+Figure                           r38             r39
+===============================  ==============  ==============
+placed setup, SS                 -33.6           -33.63
+hold buffers after the tree      3,212           3,212
+tree stage, setup SS / hold FF   +11.4 / +2.1    +11.4 / +2.1
+global route, setup SS           +11.3           +11.3
+global route, hold SS / FF       -30.9 / -22.7   -30.9 / -22.7
+global route wire (um)           1,541,550       1,541,550
+global route overflow            0               0
+===============================  ==============  ==============
+
+The placed database holds 21,314 um2 of standard cells on 31,634 um2 of
+rows (67.4%). The global placer raised its target density from 0.60 to a
+uniform 0.72:
+
+.. code-block:: text
+
+   [INFO GPL-0019] Utilization:                    71.408 %
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   Automatically adjusting to uniform density 0.7200.
+
+The scan flops (``SDFHx1``, 27,178 of them) are 9,904 um2, 46% of the placed
+cell area and 31% of the rows.
+
+``make route DRT_STEP_HOURS=6.6`` started at 01:47 UTC with 14 threads,
+which changes the router's results against r38's 12 (14,120 violations at
+30% of the first pass against 13,874).
+
+r40 and r41: the port registers after the tree
+-----------------------------------------------
+
+The clock report on r39's tree (placement estimate) puts the port registers
+up to 38.5 ps from the mean arrival at SS, against the 45.5 ps limit, and
+r12's route added about 23 ps there. Listing the sixteen registers farthest
+from the mean showed that every one of them is a scan chain end: its SI
+comes from a ``scan_in`` port or its QN reaches a ``scan_out`` port.
+
+.. code-block:: text
+
+   EARLY -37.7 u_stream/u_b_feeder/gen_staging[2].data[88]/CLK     BUFx2 port_clock_delay_...  (SI from scan_in[18])
+   EARLY -34.3 u_spad/u_delivery/gen_entry[2].gen_lane[4].lane_value[6]/CLK  (QN to scan_out[27])
+   LATE  +38.5 gen_lane[5].u_lane/u_a_fifo/gen_slot[3].stored_entry[21]/CLK   (QN to scan_out[11])
+   LATE  +25.4 gen_lane[0].u_lane/u_b_fifo/next_entry[37]/CLK                 (SI from scan_in[8])
+
+The chain order after the tree puts the chain ends on whatever leaves fall
+at the cut points. The tree stage already moved the registers outside a
+30 ps window once: an early one got one ``BUFx2`` on its clock pin (about
+17 ps at SS), which was not enough for those that began some 55 ps early,
+and a late one moved to the net above its leaf buffer.
+
+- r40 (3 threads): the window at 20 ps, one round: 37.7 ps at SS. The early
+  ones still needed more than one buffer.
+- r41 (1 thread): the window at 20 ps and up to three rounds, each timing
+  the tree again and giving a still-early register one more buffer in
+  series, or moving a still-late one up one more level while the net above
+  is a buffer's. Round 0 moved 61 registers, round 1 moved 13, round 2 none.
+
+===============================  ==============  ==============  ==============
+Figure (placement estimate)      r39             r40             r41
+===============================  ==============  ==============  ==============
+port registers from mean, SS     38.5 ps         37.7 ps         20.0 ps
+port registers from mean, TT     27.6 ps         26.5 ps         16.6 ps
+port registers from mean, FF     22.3 ps         22.3 ps         16.8 ps
+clock pin slew, TT               54.4 ps         54.4 ps         54.4 ps
+delay buffers / moves up         21 / 14         40 / 21         51 / 23
+hold buffers after the tree      3,212           3,216           3,222
+tree stage, setup SS / hold FF   +11.4 / +2.1    +11.4 / +2.1    +11.4 / +2.1
+===============================  ==============  ==============  ==============
+
+The flow keeps r41's rounds (commit following 544c74d). r39's route runs on
+r39's tree, which predates them, so its routed port registers will not show
+the change.
