@@ -45,10 +45,11 @@ ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/detail_route.tcl
 # says, since the router repeats exactly only at a fixed count. In r07, 12
 # threads with the stock worker size held 47 GB a fifth of the way through the
 # first pass, all the machine has; the stepwise route below bounds the memory
-# by the batch instead of the thread count. The route is the longest stage
-# by hours and runs alone, so from r39 on it takes 14 of the 15 cores (12
-# before), which leaves one for the session's own work.
-ROUTE_CORES = 14
+# by the batch instead of the thread count. r39 ran the route at 14 threads:
+# its first pass took 4,229 s with a 47.0 GB peak and up to 32 GB in swap,
+# against 3,383 s for r38's at 12 (and 3,815 s for r33's), so the route
+# stays at 12.
+ROUTE_CORES = 12
 
 # Detailed route runs to its own convergence, and antenna repair after it is
 # on. The router keeps every worker of a batch (up to 1,024) until the batch
