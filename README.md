@@ -109,7 +109,7 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Static IR drop | at most 3% per rail | 1.88% VDD, 1.48% VSS, at the north bank row | r23, sign-off `ir` |
 | SLVT share | at most 28% | 1.44% of 155,159 cells | r23 routed, `scripts/check_vt_share.py` |
 | Setup and hold, routed | 0 ps | -69.5 ps setup at SS (490 endpoints), -36.8 ps hold at FF, on the first-pass route, no ECO | r23, sign-off `slack` |
-| Port registers from the mean arrival | 45.5 ps | 66.3 ps at SS (4 of 882 over) | r23 routed, sign-off `clocks` |
+| Port registers from the mean arrival | 45.5 ps | 66.3 ps at SS (4 of 882 over) on r23's route; after the tree, with the port registers moved in up to three rounds, 20.0 ps at SS (placement estimate, against 38.5 ps with one round) | r23 routed, sign-off `clocks`; r41 (commit a0ed902), `scripts/clock_report.py --placement` |
 | Clock pin slew, TT | 60 ps | 76.75 ps (28 of 27,343 pins over) | r23 routed, sign-off `clocks` |
 | Routing, DRC, LVS | clean | 40,743 LEF rule violations, 1,649 DRC violations beyond the stock classes, 2,352 shorts | r23, sign-off |
 | Hand-off views and their checks | built from the routed database | LEF and Liberty (SS, TT, FF) in `views/`, written without the SDC's input drivers and output loads and equal to the rebuilt ones in sign-off; output arcs within 1.0 to 3.1 ps of OpenSTA at SS; pin order and timing model pass (broadcast hop: 324.6 ps setup at SS, 38.7 ps hold at FF), and each fails on its planted case | r23's database with commit d9a3c4a, `make views`, `make views-cases` |
