@@ -45,10 +45,12 @@ ROUTE_INPUTS = $(STAMPS)/grt flow/config.mk flow/detail_route.tcl
 # says, since the router repeats exactly only at a fixed count. In r07, 12
 # threads with the stock worker size held 47 GB a fifth of the way through the
 # first pass, all the machine has; the stepwise route below bounds the memory
-# by the batch instead of the thread count. r39 ran the route at 14 threads:
-# its first pass took 4,229 s with a 47.0 GB peak and up to 32 GB in swap,
-# against 3,383 s for r38's at 12 (and 3,815 s for r33's), so the route
-# stays at 12.
+# by the batch instead of the thread count. r39 ran the route at 14 threads
+# on a new machine: its first pass took 4,229 s with a 47.0 GB peak and up to
+# 32 GB in swap, against 3,383 s for r38's and 3,846 s for r35's at 12, and
+# its first repair pass 7,472 s against r35's 8,532 s, 5.5% less in all. The
+# gain is within what the machines and the swap vary by, so the route stays
+# at 12, where the earlier runs can be compared with.
 ROUTE_CORES = 12
 
 # Detailed route runs to its own convergence, and antenna repair after it is
