@@ -104,6 +104,8 @@ r38     6        route  n/a         n/a       n/a        n/a    n/a       64,305
 r39     6        place  -33.6       n/a       n/a        n/a    n/a       not routed  21,314, 67.4% (7)
 r39     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r39     6        grt    +11.3       n/a       n/a        -22.7  0         not routed  n/a
+r39     6        route  n/a         n/a       n/a        n/a    n/a       64,582 (1)  n/a
+r39     6        route  n/a         n/a       n/a        n/a    n/a       22,111 (5)  n/a
 r40     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r41     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================

@@ -42,9 +42,53 @@ uniform 0.72:
 The scan flops (``SDFHx1``, 27,178 of them) are 9,904 um2, 46% of the placed
 cell area and 31% of the rows.
 
-``make route DRT_STEP_HOURS=6.6`` started at 01:47 UTC with 14 threads,
-which changes the router's results against r38's 12 (14,120 violations at
-30% of the first pass against 13,874).
+r39's detailed route
+--------------------
+
+``make route DRT_STEP_HOURS=6.6`` started at 01:47 UTC with 14 threads
+(commit 544c74d), which changes the router's results against r38's 12
+(14,120 violations at 30% of the first pass against 13,874):
+
+.. code-block:: text
+
+   Completing 90% with 36995 violations.   elapsed time = 00:59:44, memory = 45740.68 (MB).
+   Completing 100% with 44825 violations.  elapsed time = 01:10:23, memory = 6809.43 (MB).
+   [INFO DRT-0199]   Number of violations = 64582.
+   Viol/Layer          M2     M3     M4     M5
+   eolKeepOut       15715   1807   3694    611
+   Recheck          10235   7077   1956    378
+   Short             3521   1327   1921    813
+   Metal Spacing     1278   3392   2015    670
+   [INFO DRT-0267] cpu time = 15:16:29, elapsed time = 01:10:28, memory = 3700.58 (MB), peak = 47046.00 (MB)
+   Detailed route: stock pass 1, workers of 7 gcells, offset 0, ripup 1: 64582 violations, 4229 s
+   ...
+   Completing 100% with 21132 violations.  elapsed time = 02:04:28, memory = 6187.50 (MB).
+   [INFO DRT-0199]   Number of violations = 22111.
+   Viol/Layer          M2     M3     M4     M5
+   eolKeepOut        3293   1039   1632    499
+   Short             2468   1036   1307    728
+   Metal Spacing      573   1525   1400    658
+   Recheck            752    756    187     28
+   [INFO DRT-0267] cpu time = 26:40:00, elapsed time = 02:04:31, memory = 4182.34 (MB), peak = 47067.56 (MB)
+   Detailed route: stock pass 4, workers of 7 gcells, offset 0, ripup 0: 22111 violations, 7472 s
+
+The memory log (``free``, once a minute) read 46.1 GB used and 32.4 GB of
+swap at 90% of the first pass, and 48.0 GB and 37.9 GB during the repair
+pass.
+
+===============================  ==============  ==============  ==============
+Figure                           r35 (12 thr.)   r38 (12 thr.)   r39 (14 thr.)
+===============================  ==============  ==============  ==============
+first pass, violations           63,067          64,305          64,582
+first pass, time                 3,846 s         3,383 s         4,229 s
+first repair pass, violations    20,744          not reached     22,111
+first repair pass, time          8,532 s         not reached     7,472 s
+===============================  ==============  ==============  ==============
+
+At 14 threads the first pass, which swaps, took longer than at 12 and the
+repair pass, which is bound by the processor, took less: 5.5% less for the
+two together than r35 on another machine. The flow stays at 12 threads
+(commit ea3ddd8).
 
 r40 and r41: the port registers after the tree
 -----------------------------------------------
