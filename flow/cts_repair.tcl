@@ -248,8 +248,10 @@ for {set round 0} {$round < $port_rounds} {incr round} {
       incr delayed
       incr moved
     } elseif {$offset > $port_window} {
+      # A register that an earlier round delayed is left where it is, so
+      # that no delay buffer loses its only load
       set leaf_buffer [driver_buffer [$iterm getNet]]
-      if {$leaf_buffer ne ""} {
+      if {$leaf_buffer ne "" && ![string match port_clock_delay_* [$leaf_buffer getName]]} {
         $iterm disconnect
         $iterm connect [[dict get [buffer_pins $leaf_buffer] input] getNet]
         incr raised
