@@ -106,6 +106,7 @@ r39     6        cts    +11.4       n/a       n/a        +2.1   n/a       not ro
 r39     6        grt    +11.3       n/a       n/a        -22.7  0         not routed  n/a
 r39     6        route  n/a         n/a       n/a        n/a    n/a       64,582 (1)  n/a
 r39     6        route  n/a         n/a       n/a        n/a    n/a       22,111 (5)  n/a
+r39     6        route  n/a         n/a       n/a        n/a    n/a       2,431 (8)   n/a
 r40     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r41     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
@@ -144,6 +145,7 @@ machine and repeated r38's figures through global route; r40 and r41 ran the
 tree stage alone on r39's placement to bring the port registers nearer the
 mean clock arrival (r41's rounds are kept). (7) standard-cell area
 without the macros, by the record's own count, over the rows' area.
+(8) after the second repair pass (stock pass 5).
 
 Records of the runs that decided something:
 

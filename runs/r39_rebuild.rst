@@ -71,6 +71,21 @@ r39's detailed route
    Recheck            752    756    187     28
    [INFO DRT-0267] cpu time = 26:40:00, elapsed time = 02:04:31, memory = 4182.34 (MB), peak = 47067.56 (MB)
    Detailed route: stock pass 4, workers of 7 gcells, offset 0, ripup 0: 22111 violations, 7472 s
+   ...
+   Completing 80% with 7411 violations.    elapsed time = 01:05:06, memory = 15610.51 (MB).
+   Completing 100% with 2156 violations.   elapsed time = 01:22:57, memory = 6688.75 (MB).
+   [INFO DRT-0199]   Number of violations = 2431.
+   Viol/Layer          M2     M3     M4     M5
+   eolKeepOut         255    156    185     42
+   Short              150    120    116     31
+   Metal Spacing      127    230    123     49
+   Recheck            122    122     29      1
+   Detailed route: stock pass 5, workers of 7 gcells, offset -1, ripup 0: 2431 violations, 4980 s
+
+No run had reached the second repair pass before: it took the violations
+from 22,111 to 2,431 (11%) in 83 minutes, where the first repair pass had
+kept 34% of them. The route stood at 2,431 violations 4 h 42 min after
+its start, and went on with stock pass 6.
 
 The memory log (``free``, once a minute) read 46.1 GB used and 32.4 GB of
 swap at 90% of the first pass, and 48.0 GB and 37.9 GB during the repair
@@ -83,6 +98,8 @@ first pass, violations           63,067          64,305          64,582
 first pass, time                 3,846 s         3,383 s         4,229 s
 first repair pass, violations    20,744          not reached     22,111
 first repair pass, time          8,532 s         not reached     7,472 s
+second repair pass, violations   not reached     not reached     2,431
+second repair pass, time         not reached     not reached     4,980 s
 ===============================  ==============  ==============  ==============
 
 At 14 threads the first pass, which swaps, took longer than at 12 and the
