@@ -107,6 +107,7 @@ r39     6        grt    +11.3       n/a       n/a        -22.7  0         not ro
 r39     6        route  n/a         n/a       n/a        n/a    n/a       64,582 (1)  n/a
 r39     6        route  n/a         n/a       n/a        n/a    n/a       22,111 (5)  n/a
 r39     6        route  n/a         n/a       n/a        n/a    n/a       2,431 (8)   n/a
+r39     6        route  n/a         n/a       n/a        n/a    n/a       748 (9)     n/a
 r40     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r41     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
@@ -145,7 +146,8 @@ machine and repeated r38's figures through global route; r40 and r41 ran the
 tree stage alone on r39's placement to bring the port registers nearer the
 mean clock arrival (r41's rounds are kept). (7) standard-cell area
 without the macros, by the record's own count, over the rows' area.
-(8) after the second repair pass (stock pass 5).
+(8) after the second repair pass (stock pass 5). (9) after the third
+repair pass (stock pass 6).
 
 Records of the runs that decided something:
 

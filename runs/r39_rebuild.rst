@@ -84,8 +84,12 @@ r39's detailed route
 
 No run had reached the second repair pass before: it took the violations
 from 22,111 to 2,431 (11%) in 83 minutes, where the first repair pass had
-kept 34% of them. The route stood at 2,431 violations 4 h 42 min after
-its start, and went on with stock pass 6.
+kept 34% of them. The third repair pass (stock pass 6, offset -2) left
+748 in 1,586 s, 5 h 8 min after the route's start:
+
+.. code-block:: text
+
+   Detailed route: stock pass 6, workers of 7 gcells, offset -2, ripup 0: 748 violations, 1586 s
 
 The memory log (``free``, once a minute) read 46.1 GB used and 32.4 GB of
 swap at 90% of the first pass, and 48.0 GB and 37.9 GB during the repair
@@ -100,6 +104,8 @@ first repair pass, violations    20,744          not reached     22,111
 first repair pass, time          8,532 s         not reached     7,472 s
 second repair pass, violations   not reached     not reached     2,431
 second repair pass, time         not reached     not reached     4,980 s
+third repair pass, violations    not reached     not reached     748
+third repair pass, time          not reached     not reached     1,586 s
 ===============================  ==============  ==============  ==============
 
 At 14 threads the first pass, which swaps, took longer than at 12 and the
