@@ -90,6 +90,11 @@ kept 34% of them. The third repair pass (stock pass 6, offset -2) left
 .. code-block:: text
 
    Detailed route: stock pass 6, workers of 7 gcells, offset -2, ripup 0: 748 violations, 1586 s
+   Detailed route: stock pass 7, workers of 7 gcells, offset -3, ripup 0: 440 violations, 859 s
+   Detailed route: stock pass 8, workers of 7 gcells, offset -4, ripup 0: 284 violations, 612 s
+
+The fourth and fifth repair passes took 14 and 10 minutes and left 440 and
+284 violations, 5 h 32 min after the route's start.
 
 The memory log (``free``, once a minute) read 46.1 GB used and 32.4 GB of
 swap at 90% of the first pass, and 48.0 GB and 37.9 GB during the repair
