@@ -109,6 +109,7 @@ r39     6        route  n/a         n/a       n/a        n/a    n/a       22,111
 r39     6        route  n/a         n/a       n/a        n/a    n/a       2,431 (8)   n/a
 r39     6        route  n/a         n/a       n/a        n/a    n/a       748 (9)     n/a
 r39     6        route  n/a         n/a       n/a        n/a    n/a       284 (10)    n/a
+r39     6        route  n/a         n/a       n/a        n/a    n/a       109 (11)    n/a
 r40     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r41     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
@@ -148,7 +149,8 @@ tree stage alone on r39's placement to bring the port registers nearer the
 mean clock arrival (r41's rounds are kept). (7) standard-cell area
 without the macros, by the record's own count, over the rows' area.
 (8) after the second repair pass (stock pass 5). (9) after the third
-repair pass (stock pass 6). (10) after the fifth repair pass (stock pass 8).
+repair pass (stock pass 6). (10) after the fifth repair pass (stock pass 8). (11) after stock pass 13,
+where the deadline stopped the route (6 h 10 min).
 
 Records of the runs that decided something:
 

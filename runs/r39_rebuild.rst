@@ -96,6 +96,43 @@ kept 34% of them. The third repair pass (stock pass 6, offset -2) left
 The fourth and fifth repair passes took 14 and 10 minutes and left 440 and
 284 violations, 5 h 32 min after the route's start.
 
+The route went on until its deadline:
+
+.. code-block:: text
+
+   Detailed route: stock pass 9, workers of 7 gcells, offset -5, ripup 0: 240 violations, 644 s
+   Detailed route: stock pass 10, workers of 7 gcells, offset -6, ripup 0: 201 violations, 527 s
+   Detailed route: stock pass 11, workers of 7 gcells, offset 0, ripup 0: 142 violations, 403 s
+   Detailed route: stock pass 12, workers of 7 gcells, offset -1, ripup 0: 122 violations, 349 s
+   Detailed route: stock pass 13, workers of 7 gcells, offset -2, ripup 0: 109 violations, 331 s
+   Detailed route: stopped before stock pass 14, which would end after the deadline (about 296 s, 1637 s left)
+   [ERROR FLW-0973] Detailed route stopped at the deadline after stock pass 13 with 109 violations; its snapshot is written, and the next run resumes from it
+
+After 6 h 10 min the route holds 109 violations and falls by about 10% a
+pass of 5 to 6 minutes. ``route_violation_map.py`` on the snapshot
+(``drt_pass13.odb``) puts 59 of them in the delivery buffer (7.3% of the
+cell area), 19 away from cells, 10 in the banks and 7 in ``u_ring``.
+
+The snapshot was extracted (OpenRCX with the platform's rules) and read by
+``scripts/clock_report.py`` with that SPEF. Against the tree's placement
+estimate (r39's tree, before the rounds of r41):
+
+===============================  ==============  ==============
+Figure                           after the tree  routed, 109 left
+===============================  ==============  ==============
+port registers from mean, SS     38.5 ps         42.5 ps
+port registers from mean, TT     27.6 ps         33.8 ps
+clock pin slew, SS               63.1 ps         97.8 ps
+clock pin slew, TT               54.4 ps         93.8 ps
+clk_core skew, SS                157.1 ps        169.2 ps
+===============================  ==============  ==============
+
+The port registers moved by 4 ps in routing, so r41's 20 ps leaves room.
+The clock pin slew grew by about 40 ps at TT against the 60 ps limit: the
+placement estimate prices clock wires at M5's resistance, and the tree's
+leaf nets are routed on lower layers. Which nets grew is not yet read; the
+snapshot was written 15 minutes before the session's end.
+
 The memory log (``free``, once a minute) read 46.1 GB used and 32.4 GB of
 swap at 90% of the first pass, and 48.0 GB and 37.9 GB during the repair
 pass.

@@ -99,7 +99,7 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Setup slack, SS | 0 ps | -33.6 ps placed, +7.7 ps after the tree, +8.7 ps at global route (r30); with the chains stitched again by clock leaf after the tree, +11.4 ps after the tree and +11.3 ps at global route (r38) | r30 (synthesis buffers removed at floorplan), r38 (commit f41bd51) |
 | Hold slack, FF | 0 ps | -0.3 ps after the tree, -29.0 ps at global route, which repairs setup only (the ECO repairs hold) (r30); +2.1 ps and -22.7 ps with 3,212 hold buffers after the tree instead of 10,632 (r38) | r30, r38 |
 | Global route overflow | none | 0 | r20, r23, r30, r38 |
-| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); with 3.5% less area (modules under 10,000 cells flattened, r29) 58,397 after the first pass and 18,190 after the first repair pass (2 h 22 min); 63,067 after the first pass of the current flow (r31, 72 min; r33, 64 min with the router on jemalloc); 20,744 after the first repair pass (r35, 2 h 22 min); 64,305 after the first pass with the chains stitched again by clock leaf (r38, 56 min); 64,582 after the first pass, then 22,111, 2,431, 748, 440 and 284 after five repair passes at 14 threads (r39, 5 h 32 min in all); not converged | r23, r21, r25, r29, r31, r33, r35, r38, r39 |
+| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); with 3.5% less area (modules under 10,000 cells flattened, r29) 58,397 after the first pass and 18,190 after the first repair pass (2 h 22 min); 63,067 after the first pass of the current flow (r31, 72 min; r33, 64 min with the router on jemalloc); 20,744 after the first repair pass (r35, 2 h 22 min); 64,305 after the first pass with the chains stitched again by clock leaf (r38, 56 min); 64,582 after the first pass, then 22,111, 2,431, 748, 440 and 284 after five repair passes at 14 threads, and 109 after ten when its deadline stopped it (r39, 6 h 10 min in all); not converged | r23, r21, r25, r29, r31, r33, r35, r38, r39 |
 | Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains; all 56 shift on the final netlist | r23, `make check-floorplan`, `scripts/scan_shift_sim.py` |
 | Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
 | Bus plan | stations in regions, stages, budgets | 52 of 52 items pass on the routed database | r23 routed, `scripts/check_bus_plan.py` |
@@ -110,7 +110,7 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | SLVT share | at most 28% | 1.44% of 155,159 cells | r23 routed, `scripts/check_vt_share.py` |
 | Setup and hold, routed | 0 ps | -69.5 ps setup at SS (490 endpoints), -36.8 ps hold at FF, on the first-pass route, no ECO | r23, sign-off `slack` |
 | Port registers from the mean arrival | 45.5 ps | 66.3 ps at SS (4 of 882 over) on r23's route; after the tree, with the port registers moved in up to three rounds, 20.0 ps at SS (placement estimate, against 38.5 ps with one round) | r23 routed, sign-off `clocks`; r41 (commit a0ed902), `scripts/clock_report.py --placement` |
-| Clock pin slew, TT | 60 ps | 76.75 ps (28 of 27,343 pins over) | r23 routed, sign-off `clocks` |
+| Clock pin slew, TT | 60 ps | 76.75 ps (28 of 27,343 pins over) on r23's route; 54.4 ps after the tree and 93.8 ps on r39's route with 109 violations left (extracted) | r23 routed, sign-off `clocks`; r39, `scripts/clock_report.py` |
 | Routing, DRC, LVS | clean | 40,743 LEF rule violations, 1,649 DRC violations beyond the stock classes, 2,352 shorts | r23, sign-off |
 | Hand-off views and their checks | built from the routed database | LEF and Liberty (SS, TT, FF) in `views/`, written without the SDC's input drivers and output loads and equal to the rebuilt ones in sign-off; output arcs within 1.0 to 3.1 ps of OpenSTA at SS; pin order and timing model pass (broadcast hop: 324.6 ps setup at SS, 38.7 ps hold at FF), and each fails on its planted case | r23's database with commit d9a3c4a, `make views`, `make views-cases` |
 
