@@ -129,9 +129,10 @@ clk_core skew, SS                157.1 ps        169.2 ps
 
 The port registers moved by 4 ps in routing, so r41's 20 ps leaves room.
 The clock pin slew grew by about 40 ps at TT against the 60 ps limit: the
-placement estimate prices clock wires at M5's resistance, and the tree's
-leaf nets are routed on lower layers. Which nets grew is not yet read; the
-snapshot was written 15 minutes before the session's end.
+placement estimate prices clock wires at M5's resistance, and a likely
+cause, not yet checked, is that the leaf nets are routed on lower layers.
+Which nets grew is not yet read; the snapshot was written an hour before
+the session's end.
 
 The memory log (``free``, once a minute) read 46.1 GB used and 32.4 GB of
 swap at 90% of the first pass, and 48.0 GB and 37.9 GB during the repair
