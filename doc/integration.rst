@@ -177,16 +177,14 @@ Each reaches only the clear pins of its two-flop synchronizer, so the chip's
 reset tree needs no timing against the clocks. The tile bounds the wire from
 the pin to the synchronizer to one core period. Both assertion and release
 reach the logic on a clock edge, so the clocks must run while a reset is low.
-The logic sees a core reset 3 to 4 core cycles after the pin falls and leaves
-it 4 to 5 cycles after the pin rises.
 
 At power-up, hold ``rst_core_n`` and ``rst_ring_n`` low together for at least
 8 ``clk_ring`` cycles (80 ns), with both clocks running. This puts the ring
 node in reset before the core leaves it. A core that leaves reset earlier can
 sample the ring node's request in its random power-up state. The router must
 also hold ``noc_link_up`` low for at least 2 core cycles after power-up,
-because the link layer has no other reset. What a reset of one domain alone
-does is given in :doc:`interface`.
+because the link layer has no other reset. The reset latencies and what a
+reset of one domain alone does are given in :doc:`interface`.
 
 Supply
 ------

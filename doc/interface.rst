@@ -50,8 +50,9 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and may be
 released at any time. Each goes through a two-flop reset synchronizer and then
 two more flops without an asynchronous clear, so both assertion and release
-reach the logic on a clock edge. The logic sees a core reset 3 to 4 core
-cycles after the pin falls and leaves it 4 to 5 cycles after the pin rises.
+reach the logic on a clock edge. Each reset reaches its logic 3 to 4 cycles
+of its own clock after its pin falls and leaves it 4 to 5 cycles after the
+pin rises.
 
 ============================  ==============================================================
 Event                         What happens
@@ -78,7 +79,10 @@ random power-up state.
 No port accepts a transfer while the logic behind it is in reset. During a
 core reset the tile sends no new request packet, and the link layer discards
 every response flit and returns its credit. An access in the first cycle after
-a reset ends is served normally.
+a reset ends is served normally. A ring access whose byte 6 reaches the tile
+within 4 ``clk_ring`` cycles after ``rst_core_n`` rises can end with status
+``ERROR``, and the broadcast tap skips a row that starts in the first cycle
+after a core reset.
 
 NoC port
 --------
@@ -149,17 +153,19 @@ directions and a 2-bit request-tag generation. It is cleared by
   high and all data bits zero, as credits allow.
 * A response whose generation differs from the current one, or whose tag has
   no outstanding request, is discarded whole (header and data flits) and its
-  credits are returned. An unexpected response sets ``STATUS.noc_unexpected``.
+  credits are returned. A response of the current generation whose tag has no
+  outstanding request is unexpected and sets ``STATUS.noc_unexpected``. Other
+  discarded responses do not set it.
 * If a core reset starts while a response packet is partly taken, the rest of
   that packet is discarded with its credits returned, also the flits that
   arrive after the reset has ended.
 * The router may drop a request packet that carries poisoned flits, or answer
   it. The tile discards such an answer by its generation.
 * While ``noc_link_up`` is low the tile sends nothing, ignores
-  ``noc_rsp_valid`` and sends no ``noc_rsp_credit``. Because the port
-  registers the pin, a flit or credit pulse that was already in the output
-  registers can still appear in the 2 cycles after ``noc_link_up`` falls, and
-  the router must ignore it.
+  ``noc_rsp_valid`` and ``noc_req_credit`` and sends no ``noc_rsp_credit``.
+  Because the port registers the pin, a flit or credit pulse that was already
+  in the output registers can still appear in the 2 cycles after
+  ``noc_link_up`` falls, and the router must ignore it.
 * The generation protects the tile from an old response only until it comes
   round again, after four changes, or at once when a core reset overlaps
   ``noc_link_up`` low and clears it. The system around the tile must therefore
@@ -179,10 +185,13 @@ most 8 data flits, in address order, with at most 4 packets outstanding (tags
 the scratchpad in order. A drain reads the scratchpad and sends write
 requests, and is done when every write has been acknowledged.
 
-Responses may return in any order. A transfer ends with ``STATUS.xfer_error``
-set if a response has its error bit, or if ``noc_link_up`` falls while it runs
-(a transfer started while the link is down fails at once). An unexpected
-response is dropped by the link layer and sets only ``STATUS.noc_unexpected``.
+Responses may return in any order. A response with its error bit is framed by
+its length field like any other, and its data flits are discarded. A transfer
+ends with ``STATUS.xfer_error`` set if a response has its error bit, or if
+``noc_link_up`` falls while it runs (a transfer started while the link is down
+fails at once). After the error bit the engine sends at most one more packet,
+one that was already waiting for a request credit. The link layer drops
+unexpected responses (see Link layer).
 
 After a response with its error bit, the engine keeps the tags of the failed
 transfer's other requests reserved and discards their responses when they
@@ -205,8 +214,13 @@ Banked scratchpad          ``XFER_LOCAL`` is a word index, multiple of 8.
 A drain of the banked scratchpad waits until every earlier indirect stream and
 result update has issued its last request and the indirect path (generator,
 input queue, IROB, update pipeline and the banks' write-back buffers) is
-empty. So a drain sees every update started before it. Starting an indirect stream while a banked drain is pending
-or running is refused and sets ``STATUS.start_error``.
+empty. So a drain sees every update started before it. When one ``CONTROL``
+write sets both ``start_a`` and ``start_xfer``, the stream counts as the
+earlier one, so a banked drain waits for it. Starting an indirect stream while
+a banked drain is pending or running is refused and sets
+``STATUS.start_error``. An affine stream with banked results is not refused
+during a banked drain, which then reads each result word before or after its
+result is written.
 
 A fill of the banked scratchpad and indirect requests may meet on one word.
 Their order is free: a gather of a word that a running fill writes returns the
@@ -226,7 +240,8 @@ A broadcast row is a run of consecutive valid beats, ended by a cycle with
 valid low. Each beat holds two packed entries (see Entries). The tap writes
 every valid beat into the receive region of the linear scratchpad and counts
 it. After a core reset the tap waits for a cycle with valid low, then takes
-the next row from its first beat.
+the next row from its first beat. Beats that the tap skips after a core reset
+set no ``rx_overflow``.
 
 The receive region is ``RX_ROWS`` rows of 16 bytes from byte address
 ``RX_BASE``, used as a circular buffer. ``RX_COUNT`` counts beats written and
@@ -242,21 +257,22 @@ Register ring
 Ring packets
 ~~~~~~~~~~~~
 
-A packet is 16 bytes with ``ring_in_frame`` high. Bytes with frame low are
-forwarded unchanged. The tile forwards every byte with a delay of exactly one
-``clk_ring`` cycle.
+A packet is 16 bytes with ``ring_in_frame`` high. Packets may follow each
+other with ``ring_in_frame`` high throughout, byte 0 of the next after byte 15.
+Bytes with frame low are forwarded unchanged. The tile forwards every byte
+with a delay of exactly one ``clk_ring`` cycle.
 
-======  ==================================================================
-Byte    Content
-======  ==================================================================
-0       ``{done, hops[6:0]}``
-1       command: bit 0 is 1 for a write, 0 for a read
-2       register address
-3 to 6  write data, little-endian (ignored by a read)
-7 to 10 gap, forwarded unchanged
-11      status, filled in by the addressed tile
-12-15   read data, little-endian, filled in by the addressed tile
-======  ==================================================================
+========  ==================================================================
+Byte      Content
+========  ==================================================================
+0         ``{done, hops[6:0]}``
+1         command: bit 0 is 1 for a write, 0 for a read
+2         register address
+3 to 6    write data, little-endian (ignored by a read)
+7 to 10   gap, forwarded unchanged
+11        status, filled in by the addressed tile
+12 to 15  read data, little-endian, filled in by the addressed tile
+========  ==================================================================
 
 A tile forwards a packet with ``done`` set unchanged. If ``done`` is clear and
 ``hops`` is not zero, it forwards the packet with ``hops`` less one. If
@@ -308,14 +324,15 @@ Address  Name              Kind  Content
 0x02     ``STATUS``        RO    see below
 0x03     ``TILE_ID``       RW    [7:0] source field of request headers
 0x04     ``JOIN_CFG``      RW    [1:0] mode, [3:2] accumulate operation
+                                 (3 reserved)
 0x05     ``RESULT_CFG``    RW    [0] destination (0 linear, 1 banked),
                                  [2:1] banked operation (0 write, 1 add,
-                                 2 min, 3 max)
+                                 2 min, 3 max, signed)
 0x06     ``RESULT_BASE``   RW    [12:0] linear byte address (multiple of 16)
                                  or [11:0] banked word index
 0x08     ``A_CFG``         RW    [1:0] operation (0 affine, 1 gather,
                                  2 scatter, 3 update), [3:2] update operation
-                                 (1 add, 2 min, 3 max)
+                                 (0 reserved, 1 add, 2 min, 3 max)
 0x09     ``A_KEY_BASE``    RW    [12:0] byte address of row 0's keys or indices
 0x0A     ``A_VAL_BASE``    RW    [12:0] byte address of row 0's values
 0x0B     ``A_KEY_STRIDE``  RW    [12:0] bytes from one row's keys to the next
@@ -330,8 +347,9 @@ Address  Name              Kind  Content
 0x19     ``RX_ROWS``       RW    [9:0] receive region size in rows
 0x1A     ``RX_COUNT``      RO    beats written since the last clear
 0x1B     ``RX_CONSUMED``   RO    rows consumed since the last clear
-0x20     ``XFER_REMOTE``   RW    remote byte address (multiple of 32)
-0x21     ``XFER_LOCAL``    RW    local byte address or word index
+0x20     ``XFER_REMOTE``   RW    [31:0] remote byte address (multiple of 32)
+0x21     ``XFER_LOCAL``    RW    [12:0] local byte address (multiple of 32) or
+                                 word index (multiple of 8)
 0x22     ``XFER_LENGTH``   RW    [15:0] flits
 0x23     ``XFER_CFG``      RW    [0] direction (0 fill, 1 drain),
                                  [1] target (0 linear, 1 banked)
@@ -340,14 +358,17 @@ Address  Name              Kind  Content
 0x32     ``PERF_READY``    RO    lane cycles with both FIFOs holding data and
                                  the result register free
 0x33     ``PERF_READS``    RO    indirect reads granted
-0x34     ``PERF_WRITES``   RO    indirect writes granted
-0x35     ``PERF_UPDATES``  RO    indirect updates granted
+0x34     ``PERF_WRITES``   RO    indirect writes granted, banked result
+                                 writes included
+0x35     ``PERF_UPDATES``  RO    indirect updates granted, banked result add,
+                                 min and max included
 0x36     ``PERF_CYCLES``   RO    cycles with count enable high
 0x37     ``PERF_ROWS``     RO    lane results taken by the collector
 =======  ================  ====  ==============================================
 
-A read of an unlisted address returns zero with status ``DONE``. A write to a
-read-only or unlisted address is ignored.
+The performance counters do not count terminator indices. A read of an
+unlisted address returns zero with status ``DONE``. A write to a read-only or
+unlisted address is ignored and ends with status ``DONE``.
 
 ======  =======================  ======================================================
 Bit     STATUS field             Meaning
@@ -365,7 +386,8 @@ Bit     STATUS field             Meaning
 16      ``link_up``              ``noc_link_up`` as sampled
 ======  =======================  ======================================================
 
-Sticky bits are cleared by ``CONTROL.clear_status`` and by the core reset. A
+Sticky bits are cleared by ``CONTROL.clear_status`` and by the core reset. An
+event in the cycle in which ``clear_status`` acts stays set. A
 start of a stream or transfer that is still busy is refused and sets
 ``start_error``. The tile is idle when bits 0 to 5 are all zero.
 
@@ -375,6 +397,8 @@ Scratchpads
 The linear scratchpad is 8 KiB of 16-byte rows (byte addresses 0 to 8191).
 Even rows are in one macro and odd rows in the other. The banked scratchpad is
 4096 words of 32 bits. Word ``w`` lies in bank ``w[3:0]`` at row ``w[11:4]``.
+Linear byte addresses wrap modulo 8192 and banked word indices modulo 4096,
+for streams, the receive region, results and transfers.
 
 Entries
 ~~~~~~~
@@ -398,7 +422,10 @@ Streams
 
 ``CONTROL.start_a`` starts the A stream and clears every lane's accumulator and
 row count. ``CONTROL.start_b`` starts the B stream. Configure both before the
-starts. The two may be started in the same write.
+starts. The two may be started in the same write. The registers of a stream,
+a transfer and a receive region that a running B stream reads, and
+``TILE_ID``, must not be written while that stream or transfer runs. Start the
+A stream only when ``lanes_busy`` and ``collector_busy`` are low.
 
 A stream
 ~~~~~~~~
@@ -451,6 +478,8 @@ Each bank serves its oldest request first, by vector and then lane. So:
   Several lanes updating one word in one vector all take effect.
 * A write or update of a word and a gather of it in the same vector take
   effect in lane order.
+* The order of a stream's gathers and its own banked results on one word is
+  free, so a gather returns the word before or after a result's write.
 
 An update reads its bank in one cycle and writes the result back in a later
 free cycle of that bank, so random updates run at about 0.8 of the lane count

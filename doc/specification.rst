@@ -322,8 +322,8 @@ multicast B                one entry a cycle to every active lane
 The multicast B supply in the table is a peak. Over a long B row the B feeder
 must sustain at least 0.75 entries a cycle to every active lane. The bench run
 ``joins`` checks this with four rounds of a 600-key B row and its terminator,
-which must be done within 4 x 601 / 0.75 = 3,205 core cycles after the ring
-write that starts A has returned.
+which must be done (the tile idle) within 4 x 601 / 0.75 = 3,205 core cycles
+after the ring write that starts A has returned.
 
 The A feeder keeps a position for every lane, so a lane whose A FIFO is full
 holds up no other lane. The B stream is multicast and waits while any lane of
