@@ -25,6 +25,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
 
+# Derate the SRAM setup and hold checks apart, since a cell delay derate leaves checks alone.
+# A hold check takes the early factor, which is 1.10 here because the margin lengthens it.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
+
 # Port budgets count from the mean clock arrival once the tree is built
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]

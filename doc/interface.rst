@@ -63,9 +63,10 @@ Core reset alone              Clears every core unit, the configuration register
                               ``bcast_in`` delayed by 2 cycles throughout. The NoC link layer
                               keeps running (see NoC port). A ring access completes with
                               status ``ERROR``.
-Ring reset alone              Clears the ring node. ``ring_out_frame`` is low while it lasts
-                              and a packet in flight through the tile is lost. The core side
-                              finishes any open handshake by itself.
+Ring reset alone              Clears the ring node. ``ring_out_frame`` is low while it lasts.
+                              A packet in flight through the tile is lost, and so are the
+                              packets that follow it back to back (see Ring packets). The
+                              core side finishes any open handshake by itself.
 Link reset (``noc_link_up``   Clears the link layer on both sides: credits, framing and the
 low)                          response buffer. The request-tag generation advances. The
                               fill and drain engine ends its transfer with an error.
@@ -245,11 +246,17 @@ set no ``rx_overflow``.
 
 The receive region is ``RX_ROWS`` rows of 16 bytes from byte address
 ``RX_BASE``, used as a circular buffer. ``RX_COUNT`` counts beats written and
-``RX_CONSUMED`` counts rows that the B stream has finished with. A beat that
-arrives when ``RX_COUNT - RX_CONSUMED = RX_ROWS`` is dropped and sets
-``STATUS.rx_overflow``. So the column schedule may send at most ``RX_ROWS``
-beats ahead of the slowest lane's B consumption. Both counts are cleared by
-``CONTROL.start_b`` and by a core reset.
+``RX_CONSUMED`` counts rows that the B stream has finished with. The tap takes
+``RX_BASE`` and ``RX_ROWS`` as they are in the cycle in which a beat reaches
+it. A beat that finds ``RX_COUNT - RX_CONSUMED`` at ``RX_ROWS`` or above is
+dropped and sets ``STATUS.rx_overflow``, so ``RX_ROWS`` = 0 drops every beat.
+Any other beat is written to row ``i`` of the region, where ``i`` is the tap's
+write row, or 0 if the write row is ``RX_ROWS`` or above. The write row is then
+``i + 1``, or 0 after the region's last row. So no beat is written outside the
+region, also after ``RX_ROWS`` or ``RX_BASE`` changes, and the column schedule
+may send at most ``RX_ROWS`` beats ahead of the slowest lane's B consumption.
+Both counts and the write row are cleared by ``CONTROL.start_b`` and by a core
+reset.
 
 Register ring
 -------------
@@ -261,6 +268,13 @@ A packet is 16 bytes with ``ring_in_frame`` high. Packets may follow each
 other with ``ring_in_frame`` high throughout, byte 0 of the next after byte 15.
 Bytes with frame low are forwarded unchanged. The tile forwards every byte
 with a delay of exactly one ``clk_ring`` cycle.
+
+After a ring reset the tile takes packets again from the first byte with frame
+high that follows a byte with frame low. A byte with frame low in the last
+cycle of the reset counts, so a packet whose byte 0 arrives in the first cycle
+after the reset is served. Until then the tile acts on no byte and forwards
+every byte with frame low, so a packet cut by the reset and the packets that
+follow it back to back are lost whole.
 
 ========  ==================================================================
 Byte      Content

@@ -319,7 +319,8 @@ module spt_banked_spad
 
   assert property (@(posedge clk) disable iff (rst) idle |-> idle_now);
 
-  // Latency check: from an idle path, a vector on distinct banks reaches the lanes at T4
+  // Latency check: from an idle path, a vector with reads on distinct banks reaches the lanes
+  // at T4. A vector of terminators alone completes a cycle after its allocation instead.
   logic clean_take;
 
   always_comb begin
@@ -335,7 +336,7 @@ module spt_banked_spad
         clash = clash | (|(lane_bank[i] & lane_bank[j]));
       end
     end
-    clean_take = allocate & idle_now & ~clash;
+    clean_take = allocate & (|lane_read) & idle_now & ~clash;
   end
 
   assert property (@(posedge clk) disable iff (rst)

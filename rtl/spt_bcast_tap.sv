@@ -43,9 +43,13 @@ module spt_bcast_tap (
   // Subtract 11 bits of the counts only. The region never holds more than 1023 rows, so the
   // low bits of the difference are exact.
   assign used = rx_count[10:0] - rx_consumed[10:0];
-  assign full = clear ? (rx_rows == '0) : (used == {1'b0, rx_rows});
+
+  // Compare with at least, since RX_ROWS may have been made smaller than the rows in use
+  assign full = clear ? (rx_rows == '0) : (used >= {1'b0, rx_rows});
   assign accept = tap_valid && in_row && !full;
-  assign index = clear ? '0 : region_index;
+
+  // Restart at row 0 when the index lies past a region that was made smaller
+  assign index = (clear || region_index >= rx_rows) ? '0 : region_index;
   assign index_next = (index + 10'd1 == rx_rows) ? '0 : index + 10'd1;
 
   // Count beats and step the region row
@@ -85,6 +89,9 @@ module spt_bcast_tap (
 
   // Check the short subtraction against the full counts
   assert property (@(posedge clk) disable iff (rst)
-    tap_valid && in_row && !clear |-> full == ((rx_count - rx_consumed) == {22'd0, rx_rows}));
+    tap_valid && in_row && !clear |-> full == ((rx_count - rx_consumed) >= {22'd0, rx_rows}));
+
+  // Check that every write stays inside the region
+  assert property (@(posedge clk) disable iff (rst) accept |-> index < rx_rows);
 
 endmodule

@@ -29,7 +29,8 @@ package spt_pkg;
 
   // Lane result: {row count, accumulator}
   localparam int ACC_W = 40;
-  localparam int ROW_W = 8;
+  localparam int A_ROWS_MAX = 65535;
+  localparam int ROW_W = $clog2((A_ROWS_MAX + LANES - 1) / LANES);
 
   // NoC flits
   localparam int FLIT_W = 256;

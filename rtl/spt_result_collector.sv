@@ -28,7 +28,7 @@ module spt_result_collector
 );
 
   localparam int LANE_BITS = $clog2(LANES);
-  localparam int NUMBER_W = ROW_W + LANE_BITS;
+  localparam int NUMBER_W = $clog2(A_ROWS_MAX);
 
   // Held result
   logic                 held_valid;

@@ -51,6 +51,21 @@ module spt_ring_node (
     end
   end
 
+  // Wait for a frame-low byte after reset, since the position of a packet cut by the reset is
+  // unknown. Until then its bytes are neither decoded nor forwarded with frame high.
+  logic aligned;
+  logic framed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aligned <= !ring_in_frame;
+    end else begin
+      aligned <= aligned || !ring_in_frame;
+    end
+  end
+
+  assign framed = ring_in_frame && aligned;
+
   logic header_byte;
   logic command_byte;
   logic address_byte;
@@ -59,13 +74,13 @@ module spt_ring_node (
   logic status_byte;
   logic read_byte;
 
-  assign header_byte    = ring_in_frame && position == 4'd0;
-  assign command_byte   = ring_in_frame && position == 4'd1;
-  assign address_byte   = ring_in_frame && position == 4'd2;
-  assign data_byte      = ring_in_frame && position >= 4'd3 && position <= 4'd6;
-  assign last_data_byte = ring_in_frame && position == 4'd6;
-  assign status_byte    = ring_in_frame && position == 4'd11;
-  assign read_byte      = ring_in_frame && position >= 4'd12;
+  assign header_byte    = framed && position == 4'd0;
+  assign command_byte   = framed && position == 4'd1;
+  assign address_byte   = framed && position == 4'd2;
+  assign data_byte      = framed && position >= 4'd3 && position <= 4'd6;
+  assign last_data_byte = framed && position == 4'd6;
+  assign status_byte    = framed && position == 4'd11;
+  assign read_byte      = framed && position >= 4'd12;
 
   // Decode the header byte
   logic       in_done;
@@ -216,7 +231,7 @@ module spt_ring_node (
       ring_out_frame <= 1'b0;
       ring_out_data  <= '0;
     end else begin
-      ring_out_frame <= ring_in_frame;
+      ring_out_frame <= framed;
       ring_out_data  <= next_byte;
     end
   end

@@ -52,6 +52,7 @@ module spt_tile_tb;
   localparam logic [7:0] CMD_OBSERVE = 8'h16;
   localparam logic [7:0] CMD_PER_CYCLE = 8'h17;
   localparam logic [7:0] CMD_CHECK_PREFIX = 8'h18;
+  localparam logic [7:0] CMD_RING_SCRIPT = 8'h19;
 
   // Register that counts the cycles with counting enabled
   localparam logic [7:0] PERF_CYCLES = 8'h36;
@@ -520,6 +521,7 @@ module spt_tile_tb;
   logic [127:0] ring_packet;
   logic [127:0] ring_returned [$];
   bit           ring_busy = 0;
+  bit           ring_scripted = 0;
   int           ring_background = 0;
   int           ring_released_edges = 0;
 
@@ -531,7 +533,7 @@ module spt_tile_tb;
 
   always @(negedge clk_ring) begin
     ring_reset_low = rst_ring_n ? 0 : ring_reset_low + 1;
-    if (!ring_reset_window) begin
+    if (!ring_reset_window && !ring_scripted) begin
       if (ring_out_frame !== ring_previous[8])
         fail($sformatf("ring_out_frame %b, expected %b one ring cycle after the input", ring_out_frame, ring_previous[8]));
       else if (!ring_previous[8] && ring_out_data !== ring_previous[7:0])
@@ -539,7 +541,9 @@ module spt_tile_tb;
     end
     if (ring_reset_low >= 5 && ring_out_frame) fail("ring_out_frame high during a ring reset");
 
-    if (ring_out_frame) begin
+    if (ring_scripted) begin
+      ring_count = 0;
+    end else if (ring_out_frame) begin
       ring_packet[8*ring_count +: 8] = ring_out_data;
       ring_count++;
       if (ring_count == 16) begin
@@ -650,6 +654,88 @@ module spt_tile_tb;
     endcase
     if (status === 8'h01 && write && read_data !== 0)
       fail($sformatf("ring write answered with read data 0x%08x", read_data));
+  endtask
+
+  // Drive ring cycles from the image, eight to a line, and check what each leaves on ring_out
+  // A cycle is 32 bits: [7:0] data, [8] frame, [9] rst_ring_n, [17:10] and [18] the data and frame
+  // expected one ring cycle later, [19] frame checked, [20] data checked, [21] a packet that may
+  // also be dropped whole, [22] the first byte of such a packet.
+  task automatic ring_script(input int first_line, input int cycles);
+    logic [31:0] step;
+    logic [31:0] last;
+    int          checked = 0;
+    int          bad = 0;
+    int          group_start = -1;
+    bit          group_high = 0;
+    bit          group_differs = 0;
+    int          dropped = 0;
+    int          passed = 0;
+
+    wait (!ring_busy);
+    ring_busy = 1;
+    ring_scripted = 1;
+    $display("tb: %0t: ring script of %0d cycles", $time, cycles);
+
+    for (int i = 0; i <= cycles; i++) begin
+      @(negedge clk_ring);
+
+      // Judge a packet that may be dropped once its last byte is out
+      last = step;
+      if (group_start >= 0 && (!last[21] || last[22])) begin
+        if (group_high && group_differs) begin
+          bad++;
+          fail($sformatf("ring script: the packet from cycle %0d left with ring_out_frame high but not as sent on",
+                         group_start));
+        end else if (group_high) begin
+          passed++;
+        end else begin
+          dropped++;
+        end
+        group_start = -1;
+      end
+
+      // Check the byte that the last cycle left
+      if (i > 0) begin
+        if (last[21]) begin
+          if (group_start < 0) begin
+            group_start = i - 1;
+            group_high = 0;
+            group_differs = 0;
+          end
+          if (ring_out_frame === 1'b1) group_high = 1;
+          if (ring_out_frame !== last[18] || ring_out_data !== last[17:10]) group_differs = 1;
+        end else if (last[19]) begin
+          checked++;
+          if (ring_out_frame !== last[18] || (last[20] && ring_out_data !== last[17:10])) begin
+            bad++;
+            if (bad <= 6)
+              fail($sformatf("ring script cycle %0d: in frame %b data 0x%02x, out frame %b data 0x%02x, expected frame %b%s",
+                             i - 1, last[8], last[7:0], ring_out_frame, ring_out_data, last[18],
+                             last[20] ? $sformatf(" data 0x%02x", last[17:10]) : ""));
+          end
+        end
+      end
+      if (i == cycles) break;
+
+      // Drive this cycle, and move the reset pin away from the data change
+      step = image[first_line + i / 8][32 * (i % 8) +: 32];
+      ring_in_frame <= step[8];
+      ring_in_data <= step[7:0];
+      if (step[9] !== rst_ring_n) begin
+        #(RING_PERIOD_NS * 0.1);
+        rst_ring_n = step[9];
+      end
+    end
+
+    if (group_start >= 0) fail("ring script ends inside a packet that may be dropped");
+    if (bad > 6) fail($sformatf("ring script: %0d cycles differ", bad));
+    $display("tb: %0t: ring script checked %0d bytes out, %0d packets after the reset dropped whole, %0d passed on",
+             $time, checked, dropped, passed);
+    ring_in_frame <= 1'b0;
+    ring_in_data <= 8'($urandom);
+    ring_returned.delete();
+    ring_scripted = 0;
+    ring_busy = 0;
   endtask
 
   task automatic register_write(input logic [7:0] address, input logic [31:0] data);
@@ -1014,6 +1100,8 @@ module spt_tile_tb;
         end
 
         CMD_RING_JOIN: while (ring_background != 0) @(posedge clk_ring);
+
+        CMD_RING_SCRIPT: ring_script(int'(c), int'(b));
 
         CMD_OBSERVE: begin
           if (a == 0) begin
