@@ -228,36 +228,72 @@ set mean_arrival [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 # moves one more level up while the net above is a buffer's. One BUFx2 on a
 # lone clock pin adds about 17 ps at SS, and after one round the scan chain
 # ends on early leaves of r39's tree still lay up to 37.7 ps early; a late
-# register on a gated branch stops at the gate's output.
+# register on a gated branch stays below the gate.
 set port_window 20.0
 set port_rounds 3
 set delayed 0
 set raised 0
 for {set round 0} {$round < $port_rounds} {incr round} {
-  set moved 0
+  set early {}
+  set late {}
   foreach name [dict keys $port_clock_pins] {
     set pin [get_pins $name]
     if {[get_name [get_property $pin clocks]] ne "clk_core"} {
       continue
     }
     set offset [expr {[get_property $pin arrival_max_rise] - $mean_arrival}]
-    set iterm [sta::sta_to_db_pin $pin]
     if {$offset < -$port_window} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-        -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_$delayed
-      incr delayed
-      incr moved
+      lappend early $pin
     } elseif {$offset > $port_window} {
-      # A register that an earlier round delayed is left where it is, so
-      # that no delay buffer loses its only load
-      set leaf_buffer [driver_buffer [$iterm getNet]]
-      if {$leaf_buffer ne "" && ![string match port_clock_delay_* [$leaf_buffer getName]]} {
-        $iterm disconnect
-        $iterm connect [[dict get [buffer_pins $leaf_buffer] input] getNet]
-        incr raised
-        incr moved
+      lappend late $pin
+    }
+  }
+
+  # Raise the late ones first and time again before any buffer goes in,
+  # because a raise between buffer insertions left the parasitics estimate
+  # inconsistent (EST-0104 in r42). A register that an earlier round delayed
+  # stays. So does a register on a leaf where late port registers are more
+  # than a quarter of the loads, because the leaf itself is late there. In
+  # r42 whole leaves of NoC port registers lay 33 ps late, and raising them
+  # loaded the nets above so that the worst port register went from 48.8 to
+  # 108 ps at SS in three rounds.
+  set late_on_net [dict create]
+  foreach pin $late {
+    dict incr late_on_net [[[sta::sta_to_db_pin $pin] getNet] getName]
+  }
+  set moved 0
+  foreach pin $late {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf_buffer [driver_buffer [$iterm getNet]]
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
       }
     }
+    set crowded [expr {4 * [dict get $late_on_net [[$iterm getNet] getName]] > $loads}]
+    if {$leaf_buffer eq "" || $crowded || [string match port_clock_delay_* [$leaf_buffer getName]]} {
+      continue
+    }
+
+    # Stop below a clock gate, whose ICGx1 output gave a raised register
+    # 71.6 ps of clock slew at TT in r42
+    set above [[dict get [buffer_pins $leaf_buffer] input] getNet]
+    if {[driver_buffer $above] ne ""} {
+      $iterm disconnect
+      $iterm connect $above
+      incr raised
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+
+  # Delay the early ones
+  foreach pin $early {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_$delayed
+    incr delayed
+    incr moved
   }
   estimate_parasitics -placement
   puts [format "Port registers, round %d: %d moved" $round $moved]
