@@ -11,13 +11,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # 0.45 of M3. On the write-back netlist (r14) that left too little: 90 extra
 # iterations did not remove the overflow. With 0.50, 0.40, 0.15 and 0.05 the
 # same database kept 14 overflowing gcells after 10 iterations, all of them
-# on one column beside the keep-out's south-west corner.
+# on one column beside the keep-out's south-west corner. r42's netlist ended
+# with 21 overflowing gcells there after 60 extra iterations at M4 0.15, and
+# routed without overflow at M4 0.10 (r43).
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.05
 puts "Global route: signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER),\
-  clock from $::env(MIN_CLK_ROUTING_LAYER), capacity adjustment M2 0.50, M3 0.40, M4 0.15, above 0.05"
+  clock from $::env(MIN_CLK_ROUTING_LAYER), capacity adjustment M2 0.50, M3 0.40, M4 0.10, above 0.05"
 
 # Repair only setup at global route
 # At r18's global route, hold repair kept adding one buffer an iteration for a
