@@ -112,6 +112,10 @@ r39     6        route  n/a         n/a       n/a        n/a    n/a       284 (1
 r39     6        route  n/a         n/a       n/a        n/a    n/a       109 (11)    n/a
 r40     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
 r41     6        cts    +11.4       n/a       n/a        +2.1   n/a       not routed  n/a
+r42     6        place  -17.8       -0.291    n/a        n/a    n/a       not routed  21,260, 67.2% (12)
+r42     6        cts    +12.3       n/a       n/a        -1.7   n/a       not routed  n/a
+r42     6        grt    n/a         n/a       n/a        n/a    21        not routed  n/a (13)
+r43     6        grt    -19.2       -0.142    n/a        -13.8  0         not routed  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global
@@ -151,6 +155,12 @@ without the macros, by the record's own count, over the rows' area.
 (8) after the second repair pass (stock pass 5). (9) after the third
 repair pass (stock pass 6). (10) after the fifth repair pass (stock pass 8). (11) after stock pass 13,
 where the deadline stopped the route (6 h 10 min).
+r42 took the RTL and constraints of commit a026b72 (the port mends and the
+SRAM check derate) from an empty build folder, with the tree stage of
+commit 2e631c2. (12) standard-cell area without the macros and tap cells
+over the rows' area. (13) global route stopped with GRT-0116 after 60
+extra iterations. r43 routed r42's tree again with the M4 adjustment at
+0.10 (commit fd8c85b), and r44, the same with M5 to M7 at 0, was stopped.
 
 Records of the runs that decided something:
 
@@ -174,6 +184,7 @@ Records of the runs that decided something:
 - :doc:`r32_route_allocator` (r32 to r35)
 - :doc:`r36_scan_restitch` (r36 to r38)
 - :doc:`r39_rebuild` (r39 to r41)
+- :doc:`r42_port_mends`
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/spt_tile.toml
 --record``. It holds the main figures of the whole sign-off run on r12, which

@@ -1,0 +1,202 @@
+r42: the tile after the port mends, from synthesis
+===================================================
+
+r42 takes the RTL and constraints of commit a026b72 from an empty build
+folder through the flow. That commit mends four faults that showed at the
+ports and restores the SRAM check derate:
+
+* Each lane's row count was 8 bits, so the result of A row ``r`` from 1,536
+  on went to row ``r - 1536``. The count now covers the 10,923 lane rows of
+  ``A_ROWS`` = 65,535, and the collector numbers rows in 16 bits.
+* The broadcast tap dropped a beat only when the unconsumed count equalled
+  ``RX_ROWS``, so after ``RX_ROWS`` was made smaller it wrote past the
+  region. It now drops a beat when the count is ``RX_ROWS`` or more and
+  writes row 0 when its index lies past the region.
+* A ring reset that ended inside a packet made the ring node decode the
+  packet's tail as a new packet. The node now waits for a frame-low byte.
+* The T4 latency assertion in the banked scratchpad failed on a vector of
+  terminators alone, which completes a cycle after its allocation. It now
+  counts only vectors with a read.
+* ``set_timing_derate -cell_delay`` does not reach timing checks, so the
+  SRAM setup and hold checks had no margin. Both SDCs add ``-cell_check``
+  1.10 late and early on both macros. In OpenSTA, on a flop that drives
+  ``fakeram7_256x32/we_in`` with the SS libraries:
+
+.. code-block:: text
+
+   without -cell_check:   -50.00  -49.09   library setup time
+                           50.00   50.00   library hold time
+   with -cell_check 1.10: -55.00  -54.09   library setup time
+                           55.00   55.00   library hold time
+
+An early factor of 0.90 gave a hold time of 45 ps, so the early factor is
+1.10 as well.
+
+Bench
+-----
+
+The sign-off bench holds at most 12 runs, so each test is a step appended
+to an existing run: ``joins`` (2,000 rows to banked and to linear results),
+``broadcast`` (the region cut from 16 to 4 rows, and to 0 rows, with beats
+unconsumed), ``ring`` (ring cycles driven from the case file with
+``rst_ring_n`` moved at chosen bytes) and ``indirect`` (a gather of the
+terminator alone, and lanes backed up on B with vectors of terminators
+alone; also in the observer build). On the RTL of 18849ed each of the four
+runs fails for its fault:
+
+.. code-block:: text
+
+   fail run/test=joins: remote 0x00041580 holds 00000898..., expected 0000044c...
+   fail run/test=indirect: %Error: spt_banked_spad.sv:341: Assertion failed in spt_tile_tb.dut.u_spad
+   fail run/test=broadcast: register 0x02 reads 0x00010000, expected 0x00000100 under mask 0x00000f00
+   fail run/test=ring: ring script cycle 25: in frame 1 data 0x00, out frame 1 data 0x80, expected frame 0
+
+With the mends ``make bench`` passes: 16 of 16 bench items, lines 99.87%,
+branches 99.82%, all mutants and control mutants killed (100%).
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 140,360 cells, 1,005 more than the RTL before the mends
+(139,355), mostly the wider row counts of the six lanes. The placed
+database fills 65.9% of the core (``make check-floorplan``, limit 66%), and
+the global placer again raised its target density from 0.60 to 0.72. Setup
+at SS after placement is -17.8 ps (r39: -33.6 ps). The worst paths run from
+bank 3's read data to its write-back entries:
+
+.. code-block:: text
+
+   worst slack max -17.81
+   u_spad/gen_bank[3].u_bank/u_ram/u_macro/rd_out[11]  u_spad/gen_bank[3].u_bank/gen_entry[1].stored_word[29]$_DFF_P_/D  -17.81
+
+The clock tree
+--------------
+
+The first tree stage stopped in the port register rounds:
+
+.. code-block:: text
+
+   Port registers, round 0: 235 moved
+   [ERROR EST-0104] inconsistent parasitics state
+
+The database was saved before the rounds and the rounds were run on it
+alone (SS libraries, placement estimate). The error came back, and went
+away with only the delays or only the raises, so a raise between two
+buffer insertions breaks the parasitics estimate. Raising every late
+register made things worse: whole leaves of NoC port registers lay 33 ps
+late, and raising them loaded the nets above.
+
+=====================================  ============  ============
+Rounds on the saved tree, SS           worst (ps)    raises
+=====================================  ============  ============
+before the rounds                      48.8          0
+every late register raised             108.0         217
+delays only                            48.8          0
+raises only where late port registers  33.1          20
+are at most a quarter of the leaf
+=====================================  ============  ============
+
+Commit 2e631c2 raises first, times again, then delays, and raises a
+register only where late port registers are at most a quarter of its
+leaf's loads. The second tree stage then raised four A feeder staging
+registers onto a clock gate's output net, which an ``ICGx1`` drives: their
+clock pins read 71.6 ps of slew at TT against the 60 ps limit. A register
+is now raised only to a net that a buffer drives. The third tree stage:
+
+.. code-block:: text
+
+   Port registers, round 0: 157 moved
+   Port registers, round 1: 7 moved
+   Port registers, round 2: 0 moved
+   Port registers: mean arrival 473.4 ps, 143 delay buffers, 21 moves up one level
+   After the tree, slow corner: setup 12.3 ps, hold 3.6 ps
+   After the tree, fast corner: setup 190.1 ps, hold -1.7 ps
+
+===============================  ==============  ==============
+Figure (placement estimate)      r41             r42
+===============================  ==============  ==============
+port registers from mean, SS     20.0 ps         38.6 ps
+port registers from mean, TT     16.6 ps         30.5 ps
+port registers from mean, FF     16.8 ps         25.8 ps
+clock pin slew, TT               54.4 ps         57.6 ps
+delay buffers / moves up         51 / 23         143 / 21
+hold buffers after the tree      3,222           3,800
+tree stage, setup SS / hold FF   +11.4 / +2.1    +12.3 / -1.7
+===============================  ==============  ==============
+
+The port registers are inside the 45.5 ps limit but farther from the mean
+than in r41, because the late leaves are left as they are. The tree stage
+inserted 578 more hold buffers than r41's, and leaves a hold miss of 1.7 ps
+at FF. Whether these come from the SRAM hold check, which is now 55 ps
+instead of 50 ps, was not read.
+
+Global route
+------------
+
+r42's global route did not remove its overflow in two rounds of 30 extra
+iterations, and took the non-default rule off one clock net of lane 0's
+A FIFO before the second. It stopped after 37 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              584496        338752           57.96%             1 /  0 /  4
+   M3              990932        587807           59.32%             0 /  1 /  1
+   M4             1111747        547634           49.26%             1 /  0 /  4
+   M6              964873        283393           29.37%             1 /  0 / 11
+   M7              977772         60824            6.22%             1 /  0 /  1
+   Total          5912806       2252448           38.09%             4 /  1 / 21
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflowing gcells lie at x 140 to 148 um, y 34 to 60 um, on a column
+beside the keep-out's south-west corner and a row below it, where r14's
+overflow was too. The cells there are the delivery buffer's (193) and lane
+0's A FIFO (105), with the stream engine's wires passing through. r43 ran
+global route again on r42's tree with the M4 adjustment at 0.10 instead of
+0.15 (0.8% more M4 capacity), and r44 with M5 to M7 at 0 as well. r43
+removed the overflow within its first round:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              584496        344681           58.97%             0 /  0 /  0
+   M3              990932        536809           54.17%             0 /  0 /  0
+   M4             1121028        501298           44.72%             0 /  0 /  0
+   Total          5922087       2161500           36.50%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1548175 um
+
+r44 was stopped once r43 had passed. The flow takes M4 at 0.10.
+
+After global route and its setup repair, r43's slack reads:
+
+.. code-block:: text
+
+   After global route, slow corner: setup -19.2 ps, hold -21.4 ps
+   After global route, fast corner: setup 220.6 ps, hold -13.8 ps
+
+The tree stage had left +12.3 ps, and r39 kept +11.3 ps at global route.
+The setup repair at global route ended within its margin, and the loss
+came after it, with the legalization and incremental route that follow.
+A separate timing run on the global-routed database (SS libraries,
+placement estimate) lists the SRAM read paths of banks 5, 6 and 7 into
+their write-back entries as the worst, as at placement:
+
+.. code-block:: text
+
+   u_spad/gen_bank[6].u_bank/gen_entry[2].stored_word[27]$_DFF_P_/D   1253.52 1264.98  -11.46 (VIOLATED)
+   u_spad/gen_bank[5].u_bank/gen_entry[5].stored_word[28]$_SDFF_PN0_/D 1278.72 1289.57 -10.85 (VIOLATED)
+   u_spad/gen_bank[7].u_bank/forward_word[29]$_DFF_P_/D               1283.40 1291.99   -8.59 (VIOLATED)
+
+Why r43 loses 31 ps there where r39 lost none was not found. The same
+run at FF puts the worst hold at bank 6's write data pins, -27.4 ps on the
+tree stage's database, where the SRAM hold check is now 55 ps. Hold is
+repaired by the ECO on the routed database, which has not run on r43.
+
+Detailed route
+--------------
+
+r43's detailed route started at 22:10 UTC on its global route with
+``make route DRT_STEP_HOURS=4.9`` (12 threads). The global route was made
+in a separate build folder with the flow of commit fd8c85b less a comment
+line and stamped again in the main build folder with ``RESTAMP=1``, since
+the comment changes nothing that the stage builds.

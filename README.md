@@ -30,6 +30,15 @@ and flow, r23) unless a row names another run. Rows that name r30 come from
 the current flow, which removes the synthesis buffers at floorplan
 (`runs/r27_netlist_cuts.rst`); r23's routed figures were made without that.
 
+The RTL and constraints changed again after release 1.0 for four faults at
+the ports and the SRAM check derate (commit a026b72): row numbers of results
+from A row 1,536 on, the receive region after `RX_ROWS` is made smaller, the
+ring node after a ring reset that ends inside a packet, and an assertion on
+gathers of a terminator alone, with the SRAM setup and hold checks now
+derated by 10%. `runs/r42_port_mends.rst` records them and r42, which takes
+this RTL from synthesis into detailed route. Rows that name r42 come from it.
+Every routed figure below (r23, r39) is of the RTL before this change.
+
 The RTL changed after freeze for the locked goals on indirect writes and
 updates: each lane context stages two rows per stream, and each bank has a
 write-back buffer of six entries for atomic updates, into which every update
@@ -53,7 +62,9 @@ converged, so no figure of a routed database here is final, and the views in
 ### Release 1.0
 
 Release 1.0 hands off the views of r23's routed database (`views/`, built
-again by `make views`) with the verdict SIGNOFF OPEN. The tile is not signed
+again by `make views`) with the verdict SIGNOFF OPEN. These views are of the
+RTL before the port mends, and `make views` rebuilds them only from a routed
+database of the current RTL, which no run has yet made. The tile is not signed
 off. These items are open, each with its best figure and cause in
 `signoff/pending`:
 
@@ -93,12 +104,12 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Broadcast, north pin to south pin | exactly 2 cycles | 2 cycles on every beat | bench `broadcast` and `core_reset` |
 | Coverage, lines and branches | at least 90% | 99.87% of lines, 99.82% of branches | `make bench` |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
-| Synthesized cells | at most 150,000 (sign-off `size`) | 139,355 | r20, r23, `make synth` |
-| Outline and utilization | 3:2, fixed at freeze | 264.06 x 176.04 um, 65.7% placed, 70.2% routed (the check allows 66%) | r23, `make check-floorplan`, `scripts/check_floorplan.py --routed` |
+| Synthesized cells | at most 150,000 (sign-off `size`) | 140,360 (139,355 before the port mends) | r42 (r20, r23), `make synth` |
+| Outline and utilization | 3:2, fixed at freeze | 264.06 x 176.04 um, 65.9% placed (r42), 70.2% routed (r23; the check allows 66%) | r42, r23, `make check-floorplan`, `scripts/check_floorplan.py --routed` |
 | Slew at SS | at most 320 ps | 23 pins over, worst 403.9 ps on a scan enable buffer | r23 routed, sign-off `electrical` |
-| Setup slack, SS | 0 ps | -33.6 ps placed, +7.7 ps after the tree, +8.7 ps at global route (r30); with the chains stitched again by clock leaf after the tree, +11.4 ps after the tree and +11.3 ps at global route (r38) | r30 (synthesis buffers removed at floorplan), r38 (commit f41bd51) |
-| Hold slack, FF | 0 ps | -0.3 ps after the tree, -29.0 ps at global route, which repairs setup only (the ECO repairs hold) (r30); +2.1 ps and -22.7 ps with 3,212 hold buffers after the tree instead of 10,632 (r38) | r30, r38 |
-| Global route overflow | none | 0 | r20, r23, r30, r38 |
+| Setup slack, SS | 0 ps | -33.6 ps placed, +7.7 ps after the tree, +8.7 ps at global route (r30); with the chains stitched again by clock leaf after the tree, +11.4 ps after the tree and +11.3 ps at global route (r38); after the port mends, -17.8 ps placed, +12.3 ps after the tree (r42) and -19.2 ps at global route, on the SRAM read paths of banks 5 to 7 (r43) | r30 (synthesis buffers removed at floorplan), r38 (commit f41bd51), r42 (commit 2e631c2), r43 (commit fd8c85b) |
+| Hold slack, FF | 0 ps | -0.3 ps after the tree, -29.0 ps at global route, which repairs setup only (the ECO repairs hold) (r30); +2.1 ps and -22.7 ps with 3,212 hold buffers after the tree instead of 10,632 (r38); -1.7 ps after the tree with 3,800 hold buffers and the SRAM hold check at 55 ps (r42), -13.8 ps at global route (r43) | r30, r38, r42, r43 |
+| Global route overflow | none | 0; after the port mends 21 gcells with the M4 adjustment at 0.15 (r42), 0 at 0.10 (r43) | r20, r23, r30, r38, r42, r43 |
 | Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); with 3.5% less area (modules under 10,000 cells flattened, r29) 58,397 after the first pass and 18,190 after the first repair pass (2 h 22 min); 63,067 after the first pass of the current flow (r31, 72 min; r33, 64 min with the router on jemalloc); 20,744 after the first repair pass (r35, 2 h 22 min); 64,305 after the first pass with the chains stitched again by clock leaf (r38, 56 min); 64,582 after the first pass, then 22,111, 2,431, 748, 440 and 284 after five repair passes at 14 threads, and 109 after ten when its deadline stopped it (r39, 6 h 10 min in all); not converged | r23, r21, r25, r29, r31, r33, r35, r38, r39 |
 | Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains; all 56 shift on the final netlist | r23, `make check-floorplan`, `scripts/scan_shift_sim.py` |
 | Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
@@ -109,8 +120,8 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Static IR drop | at most 3% per rail | 1.88% VDD, 1.48% VSS, at the north bank row | r23, sign-off `ir` |
 | SLVT share | at most 28% | 1.44% of 155,159 cells | r23 routed, `scripts/check_vt_share.py` |
 | Setup and hold, routed | 0 ps | -69.5 ps setup at SS (490 endpoints), -36.8 ps hold at FF, on the first-pass route, no ECO | r23, sign-off `slack` |
-| Port registers from the mean arrival | 45.5 ps | 66.3 ps at SS (4 of 882 over) on r23's route; after the tree, with the port registers moved in up to three rounds, 20.0 ps at SS (placement estimate, against 38.5 ps with one round) | r23 routed, sign-off `clocks`; r41 (commit a0ed902), `scripts/clock_report.py --placement` |
-| Clock pin slew, TT | 60 ps | 76.75 ps (28 of 27,343 pins over) on r23's route; 54.4 ps after the tree and 93.8 ps on r39's route with 109 violations left (extracted) | r23 routed, sign-off `clocks`; r39, `scripts/clock_report.py` |
+| Port registers from the mean arrival | 45.5 ps | 66.3 ps at SS (4 of 882 over) on r23's route; after the tree, with the port registers moved in up to three rounds, 20.0 ps at SS (placement estimate, against 38.5 ps with one round); 38.6 ps at SS after r42's tree, where whole late leaves are left as they are | r23 routed, sign-off `clocks`; r41 (commit a0ed902), r42 (commit 2e631c2), `scripts/clock_report.py --placement` |
+| Clock pin slew, TT | 60 ps | 76.75 ps (28 of 27,343 pins over) on r23's route; 54.4 ps after the tree and 93.8 ps on r39's route with 109 violations left (extracted); 57.6 ps after r42's tree | r23 routed, sign-off `clocks`; r39, r42, `scripts/clock_report.py` |
 | Routing, DRC, LVS | clean | 40,743 LEF rule violations, 1,649 DRC violations beyond the stock classes, 2,352 shorts | r23, sign-off |
 | Hand-off views and their checks | built from the routed database | LEF and Liberty (SS, TT, FF) in `views/`, written without the SDC's input drivers and output loads and equal to the rebuilt ones in sign-off; output arcs within 1.0 to 3.1 ps of OpenSTA at SS; pin order and timing model pass (broadcast hop: 324.6 ps setup at SS, 38.7 ps hold at FF), and each fails on its planted case | r23's database with commit d9a3c4a, `make views`, `make views-cases` |
 
