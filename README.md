@@ -35,9 +35,10 @@ the ports and the SRAM check derate (commit a026b72): row numbers of results
 from A row 1,536 on, the receive region after `RX_ROWS` is made smaller, the
 ring node after a ring reset that ends inside a packet, and an assertion on
 gathers of a terminator alone, with the SRAM setup and hold checks now
-derated by 10%. `runs/r42_port_mends.rst` records them and r42, which takes
-this RTL from synthesis into detailed route. Rows that name r42 come from it.
-Every routed figure below (r23, r39) is of the RTL before this change.
+derated by 10%. `runs/r42_port_mends.rst` records them and r42 and r43,
+which take this RTL from synthesis into detailed route. Rows that name r42
+or r43 come from them. Every routed figure below (r23, r39) is of the RTL
+before this change.
 
 The RTL changed after freeze for the locked goals on indirect writes and
 updates: each lane context stages two rows per stream, and each bank has a
