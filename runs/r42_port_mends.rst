@@ -200,3 +200,29 @@ r43's detailed route started at 22:10 UTC on its global route with
 in a separate build folder with the flow of commit fd8c85b less a comment
 line and stamped again in the main build folder with ``RESTAMP=1``, since
 the comment changes nothing that the stage builds.
+The router's deadline is 03:03:57 UTC. The first pass:
+
+.. code-block:: text
+
+   Completing 100% with 47818 violations.
+   elapsed time = 01:02:39, memory = 6078.96 (MB).
+   [INFO DRT-0199]   Number of violations = 67787.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   eolKeepOut           0  16109      0   1975      0   3916      0    673      0    129      0     12
+   Recheck             68  10325      0   7046      0   2033      0    416      0     71      0     10
+   Short                0   3779    144   1494     60   2389    107    867     18    246      5      4
+   Metal Spacing      566   1393      0   3719      0   2425      0    675      0    128      0      6
+   [INFO DRT-0267] cpu time = 11:40:32, elapsed time = 01:02:46, memory = 3722.53 (MB), peak = 47548.42 (MB)
+   Detailed route: stock pass 1, workers of 7 gcells, offset 0, ripup 1: 67787 violations, 3767 s
+
+===============================  ==============  ==============
+First pass                       r39 (14 thr.)   r43 (12 thr.)
+===============================  ==============  ==============
+violations                       64,582          67,787
+time                             4,229 s         3,767 s
+peak memory                      47.0 GB         47.5 GB
+===============================  ==============  ==============
+
+The first pass leaves 5% more violations than r39's on the RTL before the
+mends. The memory log read up to 46 GB used and 21 GB of swap during the
+pass.
