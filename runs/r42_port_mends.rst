@@ -224,5 +224,5 @@ peak memory                      47.0 GB         47.5 GB
 ===============================  ==============  ==============
 
 The first pass leaves 5% more violations than r39's on the RTL before the
-mends. The memory log read up to 46 GB used and 21 GB of swap during the
-pass.
+mends. The memory log (``free`` once a minute) read at most 48.3 GB used
+and 31.4 GB of swap during the pass.
