@@ -177,20 +177,36 @@ After global route and its setup repair, r43's slack reads:
 The tree stage had left +12.3 ps, and r39 kept +11.3 ps at global route.
 The setup repair at global route ended within its margin, and the loss
 came after it, with the legalization and incremental route that follow.
-A separate timing run on the global-routed database (SS libraries,
-placement estimate) lists the SRAM read paths of banks 5, 6 and 7 into
-their write-back entries as the worst, as at placement:
+The global-routed database, loaded in the flow with the global route's
+parasitics (``estimate_parasitics -global_routing``), gives the same
+-19.2 ps on a path from bank 3's ``hold_access`` through the fill station's
+flit blocking logic, a ``BUFx24`` with 90 loads (112.7 fF) and a hold
+buffer on the D pin:
+
+.. code-block:: text
+
+   u_spad/gen_bank[3].u_bank/hold_access$_SDFF_PP0_/CLK           493.7
+   u_stream/u_fill_drain/u_station/place16111/Y (BUFx24)   90  112.7   32.5   55.3 1047.4
+   u_stream/u_fill_drain/u_station/_1701_/Y (NAND2x1)        1    1.6   79.4  166.2 1213.7
+   hold23130/Y (HB4xp67)                                     1    0.9   30.5   95.7 1332.4
+   u_stream/u_fill_drain/u_station/head_data[136]$_DFF_P_/D                   1332.5
+                                                                         -19.2   slack (VIOLATED)
+
+The ten worst endpoints are all ``head_data`` bits of the fill station.
+A timing run with placement parasitics on the same database (SS
+libraries, the platform's wire RC) lists instead the SRAM read paths of
+banks 5 to 7 into their write-back entries, at -11.5 ps:
 
 .. code-block:: text
 
    u_spad/gen_bank[6].u_bank/gen_entry[2].stored_word[27]$_DFF_P_/D   1253.52 1264.98  -11.46 (VIOLATED)
    u_spad/gen_bank[5].u_bank/gen_entry[5].stored_word[28]$_SDFF_PN0_/D 1278.72 1289.57 -10.85 (VIOLATED)
-   u_spad/gen_bank[7].u_bank/forward_word[29]$_DFF_P_/D               1283.40 1291.99   -8.59 (VIOLATED)
 
-Why r43 loses 31 ps there where r39 lost none was not found. The same
-run at FF puts the worst hold at bank 6's write data pins, -27.4 ps on the
-tree stage's database, where the SRAM hold check is now 55 ps. Hold is
-repaired by the ECO on the routed database, which has not run on r43.
+Why r43 loses 31 ps where r39 lost none was not found. A run with
+placement parasitics at FF on the tree stage's database puts the worst hold
+at bank 6's write data pins, -27.4 ps, where the SRAM hold check is now
+55 ps. The ECO on the routed database repairs setup and hold, and has not
+run on r43.
 
 Detailed route
 --------------
