@@ -193,6 +193,10 @@ buffer on the D pin:
                                                                          -19.2   slack (VIOLATED)
 
 The ten worst endpoints are all ``head_data`` bits of the fill station.
+The hold buffer on the D pin serves the short path from ``spare_data[136]``,
+which already passes one hold buffer of its own and then keeps 40.0 ps of
+hold slack at FF with the global route's parasitics, so the second buffer
+costs setup that hold does not need.
 A timing run with placement parasitics on the same database (SS
 libraries, the platform's wire RC) lists instead the SRAM read paths of
 banks 5 to 7 into their write-back entries, at -11.5 ps:
