@@ -117,6 +117,7 @@ r42     6        cts    +12.3       n/a       n/a        -1.7   n/a       not ro
 r42     6        grt    n/a         n/a       n/a        n/a    21        not routed  n/a (13)
 r43     6        grt    -19.2       -0.142    n/a        -13.8  0         not routed  n/a
 r43     6        route  n/a         n/a       n/a        n/a    n/a       67,787 (1)  n/a
+r43     6        route  n/a         n/a       n/a        n/a    n/a       25,846 (5)  n/a
 ======  =======  =====  ==========  ========  =========  =====  ========  ==========  =====================
 
 r07 and r09 ran the same commit; r09 repeated r07's figures through global

@@ -246,3 +246,29 @@ peak memory                      47.0 GB         47.5 GB
 The first pass leaves 5% more violations than r39's on the RTL before the
 mends. The memory log (``free`` once a minute) read at most 48.3 GB used
 and 31.4 GB of swap during the pass.
+
+The first repair pass and the deadline:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25846.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   eolKeepOut           0   4087      0   1194      0   2094      0    572      0    201      0     21
+   Short                0   2735    112   1222     39   1675     11    826      4    254      0      8
+   Metal Spacing      207    662      0   1737      0   1762      0    687      0    185      0     13
+   Detailed route: stock pass 4, workers of 7 gcells, offset 0, ripup 0: 25846 violations, 8622 s
+   Detailed route: stopped before stock pass 5, which would end after the deadline (about 6035 s, 5117 s left)
+   [ERROR FLW-0973] Detailed route stopped at the deadline after stock pass 4 with 25846 violations; its snapshot is written, and the next run resumes from it
+
+===============================  ==============  ==============  ==============
+First repair pass                r35 (12 thr.)   r39 (14 thr.)   r43 (12 thr.)
+===============================  ==============  ==============  ==============
+violations                       20,744          22,111          25,846
+time                             8,532 s         7,472 s         8,622 s
+===============================  ==============  ==============  ==============
+
+The route stopped at 01:38 UTC, 5 h 28 min after its start, with its
+snapshot ``drt_pass04.odb`` in the build folder. It keeps 17% more
+violations than r39's after the same pass. Nothing after the route (ECO,
+fill, GDS, sign-off, views and the project's routed checks) has run on this
+RTL.

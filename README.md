@@ -111,7 +111,7 @@ every open item. The record of the run is `runs/r23_first_pass_handoff.rst`.
 | Setup slack, SS | 0 ps | -33.6 ps placed, +7.7 ps after the tree, +8.7 ps at global route (r30); with the chains stitched again by clock leaf after the tree, +11.4 ps after the tree and +11.3 ps at global route (r38); after the port mends, -17.8 ps placed, +12.3 ps after the tree (r42) and -19.2 ps at global route, on the fill station's flit blocking path (r43) | r30 (synthesis buffers removed at floorplan), r38 (commit f41bd51), r42 (commit 2e631c2), r43 (commit fd8c85b) |
 | Hold slack, FF | 0 ps | -0.3 ps after the tree, -29.0 ps at global route, which repairs setup only (the ECO repairs hold) (r30); +2.1 ps and -22.7 ps with 3,212 hold buffers after the tree instead of 10,632 (r38); -1.7 ps after the tree with 3,800 hold buffers and the SRAM hold check at 55 ps (r42), -13.8 ps at global route (r43) | r30, r38, r42, r43 |
 | Global route overflow | none | 0; after the port mends 21 gcells with the M4 adjustment at 0.15 (r42), 0 at 0.10 (r43) | r20, r23, r30, r38, r42, r43 |
-| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); with 3.5% less area (modules under 10,000 cells flattened, r29) 58,397 after the first pass and 18,190 after the first repair pass (2 h 22 min); 63,067 after the first pass of the current flow (r31, 72 min; r33, 64 min with the router on jemalloc); 20,744 after the first repair pass (r35, 2 h 22 min); 64,305 after the first pass with the chains stitched again by clock leaf (r38, 56 min); 64,582 after the first pass, then 22,111, 2,431, 748, 440 and 284 after five repair passes at 14 threads, and 109 after ten when its deadline stopped it (r39, 6 h 10 min in all); after the port mends 67,787 after the first pass (r43, 63 min); not converged | r23, r21, r25, r29, r31, r33, r35, r38, r39, r43 |
+| Detailed route | converged, no violations | 64,831 violations after the first pass (r23, 69 min); 20,340 after the first repair pass (r21, 2 h 36 min); a resume from r23's database spends about 85 min on an incremental pass before any repair (r25); with 3.5% less area (modules under 10,000 cells flattened, r29) 58,397 after the first pass and 18,190 after the first repair pass (2 h 22 min); 63,067 after the first pass of the current flow (r31, 72 min; r33, 64 min with the router on jemalloc); 20,744 after the first repair pass (r35, 2 h 22 min); 64,305 after the first pass with the chains stitched again by clock leaf (r38, 56 min); 64,582 after the first pass, then 22,111, 2,431, 748, 440 and 284 after five repair passes at 14 threads, and 109 after ten when its deadline stopped it (r39, 6 h 10 min in all); after the port mends 67,787 after the first pass (r43, 63 min) and 25,846 after the first repair pass (2 h 24 min), where its deadline stopped it; not converged | r23, r21, r25, r29, r31, r33, r35, r38, r39, r43 |
 | Scan chains | at most 500 flops | 56 chains, longest 493, spare cells off the chains; all 56 shift on the final netlist | r23, `make check-floorplan`, `scripts/scan_shift_sim.py` |
 | Keep-out, pins, macros, layers | floorplan targets | pass | r20 placed, `make check-floorplan` |
 | Bus plan | stations in regions, stages, budgets | 52 of 52 items pass on the routed database | r23 routed, `scripts/check_bus_plan.py` |
