@@ -219,9 +219,8 @@ empty. So a drain sees every update started before it. When one ``CONTROL``
 write sets both ``start_a`` and ``start_xfer``, the stream counts as the
 earlier one, so a banked drain waits for it. Starting an indirect stream while
 a banked drain is pending or running is refused and sets
-``STATUS.start_error``. An affine stream with banked results is not refused
-during a banked drain, which then reads each result word before or after its
-result is written.
+``STATUS.start_error``. A banked drain beside an affine stream with banked
+results reads each result word before or after its result is written.
 
 A fill of the banked scratchpad and indirect requests may meet on one word.
 Their order is free: a gather of a word that a running fill writes returns the
@@ -403,7 +402,9 @@ Bit     STATUS field             Meaning
 Sticky bits are cleared by ``CONTROL.clear_status`` and by the core reset. An
 event in the cycle in which ``clear_status`` acts stays set. A
 start of a stream or transfer that is still busy is refused and sets
-``start_error``. The tile is idle when bits 0 to 5 are all zero.
+``start_error``. ``start_a`` is also refused while ``indirect_busy`` is high,
+which the reads of a banked drain make it at times. The tile is idle when
+bits 0 to 5 are all zero.
 
 Scratchpads
 -----------
@@ -439,7 +440,10 @@ row count. ``CONTROL.start_b`` starts the B stream. Configure both before the
 starts. The two may be started in the same write. The registers of a stream,
 a transfer and a receive region that a running B stream reads, and
 ``TILE_ID``, must not be written while that stream or transfer runs. Start the
-A stream only when ``lanes_busy`` and ``collector_busy`` are low.
+A stream only when no row of an earlier A stream is left in the lanes or the
+collector, that is once ``lanes_busy`` and ``collector_busy`` have been low
+since that stream. A B stream started with or before a refused ``start_a``
+waits for its A rows until ``start_a`` is written again.
 
 A stream
 ~~~~~~~~

@@ -26,28 +26,20 @@ route.
 Release 1.0. The tile is not signed off: the last whole sign-off run (r43)
 gives SIGNOFF OPEN, with routing, DRC, LVS, slack, clocks and electrical open
 on a detailed route stopped after its first repair pass, and the route has
-not converged within a session. The first whole run on the same database
-gave SIGNOFF FAIL on the record item alone, because `runs/signoff.csv` still
-held r12's cell area, 2.8% above r43's since the synthesis buffers are
-removed at floorplan; the record was renewed from r43's database with
-`signoff run --only placement --record` before the second run.
+not converged within a session.
 
-The RTL and constraints changed after release 1.0 for four faults at the
-ports and the SRAM check derate (commit a026b72): row numbers of results
-from A row 1,536 on, the receive region after `RX_ROWS` is made smaller, the
-ring node after a ring reset that ends inside a packet, and an assertion on
-gathers of a terminator alone, with the SRAM setup and hold checks now
-derated by 10%. `runs/r42_port_mends.rst` records them and r42 and r43,
-which take this RTL from synthesis through a detailed route stopped after
-its first repair pass (stock pass 4), fill, GDS, the whole sign-off run, the
-hand-off views and the project's routed checks. The ECO left its repair out
-(`ECO_REPAIR=0`), since it repairs no route with more than 2,500
-violations. `make signoff DRT_STEP_LAST=4 ECO_REPAIR=0` repeats these stages
-from committed files, with the route stopped after the same stock pass
-(the flow of commit 1ffeada, about 6 hours, most of it in detailed route). The figures below name their run: r42 and r43 are of
-the current RTL; r23 (commit c866b37), r30, r38 and r39 are of the RTL
-before the port mends. Rows that name r30 come from the flow that removes
-the synthesis buffers at floorplan (`runs/r27_netlist_cuts.rst`).
+The current RTL and constraints are those of commit a026b72 (the port mends,
+with the SRAM setup and hold checks derated by 10%). r42 and r43 measured
+them, from synthesis through a detailed route stopped after its first repair
+pass (stock pass 4), fill, GDS, the whole sign-off run, the hand-off views
+and the project's routed checks (`runs/r42_port_mends.rst`). The ECO left
+its repair out (`ECO_REPAIR=0`), since it repairs no route with more than
+2,500 violations. `make signoff DRT_STEP_LAST=4 ECO_REPAIR=0` repeats these
+stages from committed files (about 6 hours, most of it in detailed route).
+The figures below name their run: r42 and r43 are of the current RTL; r23
+(commit c866b37), r30, r38 and r39 are of the RTL before the port mends.
+Rows that name r30 come from the flow that removes the synthesis buffers at
+floorplan (`runs/r27_netlist_cuts.rst`).
 
 The RTL changed after freeze for the locked goals on indirect writes and
 updates: each lane context stages two rows per stream, and each bank has a
